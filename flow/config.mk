@@ -90,14 +90,14 @@ export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE = 200
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_prepare.tcl
 export MACRO_CLOCK_LEAD = 0.5
-export HOST_REGISTER_DELAY = 0.4
+export HOST_REGISTER_DELAY = 1.0
 
 # The stock repair after the tree runs before the constraints see the built
 # trees, so repair runs in the hook instead, on the flow's constraints.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair.tcl
 export REPAIR_SDC_FILE = $(FLOW_DIR)/sdc/stereo_chip_flow.sdc
-export HOLD_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN = 0.15
 export SETUP_SLACK_MARGIN = 0.0
 
 # global route
@@ -107,3 +107,11 @@ export SETUP_SLACK_MARGIN = 0.0
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_prepare.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_report.tcl
+
+# detailed route and fill
+# The kit's decap cells break M1.b, so the rows are filled with plain
+# filler cells only.
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# final
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_names.tcl

@@ -2,6 +2,9 @@ FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_WORK ?= $(abspath $(FLOW_DIR)/../build/flow)
 FLOW_CORES ?= 4
+# The stages after placement run on more threads, pinned, since a result
+# repeats exactly only at the same count.
+ROUTE_CORES ?= 8
 
 FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/stereo_chip/base
 PLACED_ODB = $(FLOW_RESULTS)/3_place.odb
@@ -12,7 +15,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   WORK_HOME=$(FLOW_WORK) \
   NUM_CORES=$(FLOW_CORES)
 
-.PHONY: synth floorplan place place-image cts grt flow-clean
+.PHONY: synth floorplan place place-image cts grt route eco final flow-clean
 
 synth:
 	$(ORFS) synth
@@ -26,10 +29,22 @@ place:
 # The tree and global route continue from the placed database as it stands,
 # so they run without ORFS's dependency checks.
 cts:
-	$(ORFS) do-cts
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-cts
 
 grt:
-	$(ORFS) do-grt
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-grt
+
+route:
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# hold repair on the routed wires, written back as the routed database
+eco:
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) ECO_HOLD_MARGIN=0.05 ECO_HOST_TRIM=5 RUN_LOG_NAME_STEM=5_4_eco \
+	  RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_hold.tcl run
+	cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb
+
+final:
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-finish do-gds
 
 # openroad draws only with a display, so a virtual one stands in
 place-image: place

@@ -137,3 +137,13 @@ set scan_outputs [get_pins -quiet scan_out_buffer_*/X]
 if {[llength $scan_outputs]} {
   set_false_path -through $scan_outputs -to [get_ports {host_data[*]}]
 }
+
+# lockup latches
+# A lockup latch passes shift data only, half a cycle after its clock falls.
+# Here both pad clocks run at 7.518 ns, so the latch's path to the next
+# domain's first flop would get 3.8 ns. Sign-off's shift mode times it at
+# 40 ns, and the bound here is the 20 ns half period of shift.
+set lockup_latches [get_cells -quiet scan_lockup_*]
+if {[llength $lockup_latches]} {
+  set_max_delay 20.0 -from $lockup_latches
+}

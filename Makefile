@@ -4,7 +4,7 @@ CONFIG := signoff/stereo_chip.toml
 
 .PHONY: all test bench mutants early check-floorplan ci signoff clean
 .PHONY: place-ci early-ci check-floorplan-ci check-floorplan-bad insertion-delay
-.PHONY: reset-xcheck reset-xcheck-bad scan-shift scan-shift-bad
+.PHONY: reset-xcheck reset-xcheck-bad scan-shift scan-shift-bad layout final-checks loc-pattern loc-pattern-bad
 
 all: place-image
 
@@ -46,6 +46,13 @@ scan-shift: place
 scan-shift-bad: place
 	SCAN_SHIFT_ODB=$(PLACED_ODB) SCAN_CHAINS_FILE=$(FLOW_RESULTS)/scan_chains.txt bash tests/cases/scan_shift_moved_scd.sh
 
+# launch-off-capture patterns through every chain of the placed netlist
+loc-pattern: place
+	LOC_PATTERN_ODB=$(PLACED_ODB) SCAN_CHAINS_FILE=$(FLOW_RESULTS)/scan_chains.txt bash scripts/loc_pattern.sh
+
+loc-pattern-bad: place
+	LOC_PATTERN_ODB=$(PLACED_ODB) SCAN_CHAINS_FILE=$(FLOW_RESULTS)/scan_chains.txt bash tests/cases/loc_pattern_no_or.sh
+
 # insertion delay from the clock pads, one corner a session, after the tree
 insertion-delay: cts
 	INSERTION_ODB=$(FLOW_RESULTS)/4_cts.odb $(OPENROAD_BATCH) scripts/insertion_delay.tcl
@@ -58,8 +65,30 @@ check-floorplan-ci: check-floorplan check-floorplan-bad
 
 ci: test place-ci early-ci check-floorplan-ci
 
-signoff:
-	signoff run $(CONFIG)
+# the layout from the placement: trees, routes, hold ECO, final database and GDS
+layout: place
+	$(MAKE) cts grt route eco final gds-finish
+
+FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
+FINAL_NETLIST = $(FLOW_RESULTS)/6_final.v
+SIGNOFF_OUT = build/signoff/stereo_chip
+
+# the own checks on the final layout and on the sign-off run's files
+final-checks:
+	PLACED_ODB=$(FINAL_ODB) FLOW_CONFIG=flow/config.mk \
+	  SCAN_CHAINS_FILE=$(FLOW_RESULTS)/scan_chains.txt \
+	  CHECK_REPORT=$(FLOW_WORK)/check_floorplan_final.rpt \
+	  $(OPENROAD_BATCH) scripts/check_floorplan.tcl
+	INSERTION_ODB=$(FINAL_ODB) $(OPENROAD_BATCH) scripts/insertion_delay.tcl
+	RESET_XCHECK_NETLIST=$(FLOW_RESULTS)/1_2_yosys.v bash scripts/reset_xcheck.sh
+	SCAN_SHIFT_ODB=$(FINAL_ODB) SCAN_CHAINS_FILE=$(FLOW_RESULTS)/scan_chains.txt bash scripts/scan_shift.sh
+	LOC_PATTERN_ODB=$(FINAL_ODB) SCAN_CHAINS_FILE=$(FLOW_RESULTS)/scan_chains.txt bash scripts/loc_pattern.sh
+
+# rebuilds everything from the checkout, runs sign-off whole, then the own checks
+signoff: layout
+	signoff run $(CONFIG) -j 8; echo $$? > build/signoff.status
+	$(MAKE) -k final-checks
+	exit $$(cat build/signoff.status)
 
 clean:
 	rm -rf build/flow build/signoff build/bench

@@ -4,7 +4,7 @@ CONFIG := signoff/stereo_chip.toml
 
 .PHONY: all test bench mutants early check-floorplan ci signoff clean
 .PHONY: place-ci early-ci check-floorplan-ci check-floorplan-bad insertion-delay
-.PHONY: reset-xcheck reset-xcheck-bad scan-shift scan-shift-bad layout final-checks loc-pattern loc-pattern-bad
+.PHONY: reset-xcheck reset-xcheck-bad scan-shift scan-shift-bad layout final-checks power-checks-bad loc-pattern loc-pattern-bad
 
 all: place-image
 
@@ -83,6 +83,16 @@ final-checks:
 	RESET_XCHECK_NETLIST=$(FLOW_RESULTS)/1_2_yosys.v bash scripts/reset_xcheck.sh
 	SCAN_SHIFT_ODB=$(FINAL_ODB) SCAN_CHAINS_FILE=$(FLOW_RESULTS)/scan_chains.txt bash scripts/scan_shift.sh
 	LOC_PATTERN_ODB=$(FINAL_ODB) SCAN_CHAINS_FILE=$(FLOW_RESULTS)/scan_chains.txt bash scripts/loc_pattern.sh
+	python3 scripts/ir_per_rail.py $(SIGNOFF_OUT)
+	python3 scripts/current_density.py $(SIGNOFF_OUT)
+
+# the supply checks must fail on spoiled copies of the sign-off run's files
+power-checks-bad:
+	bash tests/cases/ir_per_rail_raised_drop.sh $(SIGNOFF_OUT)
+	bash tests/cases/ir_per_rail_bad_input.sh $(SIGNOFF_OUT)
+	bash tests/cases/current_density_raised_current.sh $(SIGNOFF_OUT)
+	bash tests/cases/current_density_lowered_fraction.sh $(SIGNOFF_OUT)
+	bash tests/cases/current_density_bad_input.sh $(SIGNOFF_OUT)
 
 # rebuilds everything from the checkout, runs sign-off whole, then the own checks
 signoff: layout

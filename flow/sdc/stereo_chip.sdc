@@ -56,14 +56,25 @@ if {$mode in {func bist}} {
   # The functional modes hold the chip out of test, with scan enable low.
   set_case_analysis 0 [get_ports test_mode]
   set_case_analysis 0 [get_ports scan_en]
+
+  set retime_registers [get_cells -hierarchical {*u_scan_enable_core.retime_reg* *u_scan_enable_link.retime_reg*}]
+
+  # The scan-enable retiming registers reset to 0 and sample the low pad, so
+  # they hold 0 as well. Without this the timer sees scan enable switch and
+  # takes every scan path as live.
+  set_case_analysis 0 [get_pins -of_objects $retime_registers -filter "lib_pin_name == Q"]
 } else {
   # Shift and launch-off-capture select the scan pads and bypass the reset
   # synchronizers.
   set_case_analysis 1 [get_ports test_mode]
 }
 if {$mode eq "shift"} {
-  set_input_delay -clock core_clk -max $pad_input [get_ports scan_en]
-  set_input_delay -clock core_clk -min 0.0 [get_ports scan_en]
+  # scan_en drives the scan flops and retiming registers of both domains,
+  # which shift in phase, so it is timed against both pad clocks.
+  foreach clock {core_clk link_clk} {
+    set_input_delay -clock $clock -max $pad_input -add_delay [get_ports scan_en]
+    set_input_delay -clock $clock -min 0.0 -add_delay [get_ports scan_en]
+  }
 }
 
 # board
@@ -76,6 +87,14 @@ set_load 5.0 [all_outputs]
 set link_inputs [get_ports {link_data[*] link_valid link_first}]
 set_input_delay -clock link_clk -max $pad_input $link_inputs
 set_input_delay -clock link_clk -min 0.0 $link_inputs
+
+# The chains that begin in the core domain take their scan input on
+# core_clk, which runs in phase with link_clk in shift.
+if {$mode eq "shift"} {
+  set scan_inputs [get_ports {link_data[0] link_data[1] link_data[2] link_data[3] link_data[4] link_data[5] link_data[6] link_data[7]}]
+  set_input_delay -clock core_clk -max $pad_input -add_delay $scan_inputs
+  set_input_delay -clock core_clk -min 0.0 -add_delay $scan_inputs
+}
 
 # host interface
 set host_outputs [get_ports {host_data[*] host_valid host_last}]
@@ -189,4 +208,9 @@ if {$mode eq "loc"} {
   # trip through the forwarded host_clk, about 9 ns, cannot fit 7.518 ns, and
   # its 4.5 ns budget is met at the functional 10 ns period.
   set_case_analysis 1 [get_ports host_ready]
+
+  # The tester masks the functional outputs at speed, so the host outputs are
+  # not strobed in this mode. Their 4.5 ns budget is timed in func and bist,
+  # and the chain ends on host_data[7:0] in shift.
+  set_false_path -to $host_outputs
 }

@@ -4,7 +4,7 @@ CONFIG := signoff/stereo_chip.toml
 
 .PHONY: all test bench mutants early check-floorplan ci signoff clean
 .PHONY: place-ci early-ci check-floorplan-ci check-floorplan-bad insertion-delay
-.PHONY: reset-xcheck reset-xcheck-bad scan-shift scan-shift-bad layout final-checks power-checks-bad loc-pattern loc-pattern-bad
+.PHONY: reset-xcheck reset-xcheck-bad scan-shift scan-shift-bad layout final-checks power-checks-bad gds-finish-bad loc-pattern loc-pattern-bad
 
 all: place-image
 
@@ -67,7 +67,7 @@ ci: test place-ci early-ci check-floorplan-ci
 
 # the layout from the placement: trees, routes, hold ECO, final database and GDS
 layout: place
-	$(MAKE) cts grt route eco final gds-finish
+	$(MAKE) cts grt route eco final gds-finish handoff
 
 FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
 FINAL_NETLIST = $(FLOW_RESULTS)/6_final.v
@@ -85,6 +85,10 @@ final-checks:
 	LOC_PATTERN_ODB=$(FINAL_ODB) SCAN_CHAINS_FILE=$(FLOW_RESULTS)/scan_chains.txt bash scripts/loc_pattern.sh
 	python3 scripts/ir_per_rail.py $(SIGNOFF_OUT)
 	python3 scripts/current_density.py $(SIGNOFF_OUT)
+
+# the density rules must fail on the layout finished without fill
+gds-finish-bad:
+	GDS_FINISH_INPUT=$(FLOW_RESULTS)/6_final.gds bash tests/cases/gds_finish_no_fill.sh
 
 # the supply checks must fail on spoiled copies of the sign-off run's files
 power-checks-bad:

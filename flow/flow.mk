@@ -15,7 +15,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   WORK_HOME=$(FLOW_WORK) \
   NUM_CORES=$(FLOW_CORES)
 
-.PHONY: synth floorplan place place-image cts grt route eco final flow-clean
+.PHONY: synth floorplan place place-image cts grt route eco final handoff flow-clean
 
 synth:
 	$(ORFS) synth
@@ -38,9 +38,11 @@ route:
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # hold repair on the routed wires, written back as the routed database
+# OpenROAD reads a script as it runs, so it runs from a copy.
 eco:
+	cp $(FLOW_DIR)/scripts/eco_hold.tcl $(FLOW_WORK)/eco_hold.tcl
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) ECO_HOLD_MARGIN=0.05 ECO_HOST_TRIM=5 RUN_LOG_NAME_STEM=5_4_eco \
-	  RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_hold.tcl run
+	  RUN_SCRIPT=$(FLOW_WORK)/eco_hold.tcl run
 	cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb
 
 final:
@@ -50,6 +52,23 @@ final:
 place-image: place
 	PLACED_ODB=$(PLACED_ODB) PLACEMENT_IMAGE=$(FLOW_WORK)/placement.png \
 	  xvfb-run -a openroad -no_init $(FLOW_DIR)/scripts/place_image.tcl
+
+# hand-off views of the finished chip: GDS with seal ring and fill, LEF,
+# Liberty for each corner, netlist, SPEF and the sign-off constraints
+HANDOFF_DIR = $(FLOW_WORK)/handoff
+handoff:
+	mkdir -p $(HANDOFF_DIR)
+	for corner in slow typ fast; do \
+	  HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_RESULTS=$(FLOW_RESULTS) \
+	  HANDOFF_SDC=$(FLOW_DIR)/sdc/stereo_chip.sdc \
+	  $(OPENROAD_BATCH) $(FLOW_DIR)/scripts/handoff_views.tcl || exit 1; \
+	done
+	cp $(FLOW_RESULTS)/6_final_sealed.gds $(HANDOFF_DIR)/stereo_chip.gds
+	cp $(FLOW_RESULTS)/6_final.spef $(HANDOFF_DIR)/stereo_chip.spef
+	cp $(FLOW_DIR)/sdc/stereo_chip.sdc $(HANDOFF_DIR)/stereo_chip.sdc
+	cp $(FLOW_RESULTS)/scan_chains.txt $(HANDOFF_DIR)/scan_chains.txt
+
+include $(FLOW_DIR)/final.mk
 
 flow-clean:
 	$(ORFS) clean_all

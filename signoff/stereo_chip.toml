@@ -5,7 +5,7 @@ patience = 6
 [files]
 synth = "build/flow/results/ihp-sg13g2/stereo_chip/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/stereo_chip/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/stereo_chip/base/6_final.gds"
+gds = "build/flow/results/ihp-sg13g2/stereo_chip/base/6_final_sealed.gds"
 
 # own model: the kit's needs a define, and the bench injects macro faults through it
 [[macro]]

@@ -6,8 +6,11 @@ set ::clock_tree_built 1
 read_sdc $::env(REPAIR_SDC_FILE)
 
 # The forwarded host clock mixes its latency between corners in one session,
-# so the host outputs are left to the one-corner analysis, as after the tree.
+# so the host outputs and host_ready are left to the one-corner analysis.
+# Hold repair would otherwise delay host_ready on the path that sets its
+# round trip.
 set_false_path -to [get_clocks host_clk]
+set_false_path -from [get_clocks host_clk]
 
 # parasitics of the routed wires
 extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -24,7 +27,6 @@ foreach inst [$block getInsts] {
 }
 
 remove_fillers
-global_route -start_incremental
 
 # host port offset
 # One-corner analysis after the tree left the host_ready round trip about
@@ -65,8 +67,59 @@ foreach register $host_registers {
 }
 puts "ECO: $trim_count trim buffers ahead of [llength $host_registers] host output registers"
 
-# Hold only. Setup was closed after the tree, and the few hold misses that
-# the resizer left there need the routed wires to be seen.
+# Slew, capacitance and fanout, with the library's fanout limit of 8 set
+# for the resizer, which does not take it from Liberty.
+set_max_fanout 8 [current_design]
+repair_design -verbose
+
+# clock nets over the fanout limit
+# The tree builder left a few roots with more than 8 sinks (the jtag_tck
+# root and the roots behind two commit clock gates). Their sinks are split
+# by place into groups of 8, each behind a buffer of its own.
+set clock_master [[ord::get_db] findMaster sg13g2_buf_8]
+set split_count 0
+foreach net [$block getNets] {
+  if { [$net getSigType] != "CLOCK" || [$net isSpecial] } {
+    continue
+  }
+  set driver ""
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver $iterm
+    } elseif { [$iterm isInputSignal] } {
+      set box [[$iterm getInst] getBBox]
+      lappend sinks [list [$box xMin] [$box yMin] $iterm]
+    }
+  }
+  if { $driver == "" || [llength $sinks] <= 8 } {
+    continue
+  }
+  set sinks [lsort -integer -index 1 [lsort -integer -index 0 $sinks]]
+  for { set first 0 } { $first < [llength $sinks] } { incr first 8 } {
+    set group [lrange $sinks $first [expr { $first + 7 }]]
+    set x [expr { [tcl::mathop::+ {*}[lmap sink $group { lindex $sink 0 }]] / [llength $group] }]
+    set y [expr { [tcl::mathop::+ {*}[lmap sink $group { lindex $sink 1 }]] / [llength $group] }]
+    set name "eco_clock_split_[incr split_count]"
+    set buffer [odb::dbInst_create $block $clock_master $name]
+    set output [odb::dbNet_create $block "${name}_clock"]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    foreach sink $group {
+      set iterm [lindex $sink 2]
+      $iterm disconnect
+      $iterm connect $output
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+  }
+}
+puts "ECO: $split_count clock buffers split roots over the fanout limit"
+
+# Hold only. Setup was repaired after the tree, and a setup repair here to
+# a 0.3 ns margin found 6 endpoints and changed 5 cells, since this session
+# reads the extraction at its nominal capacitance.
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0.0 -verbose
 
 # Only new and resized cells may move: the rest stay locked in place.
@@ -90,44 +143,44 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# The wires of every net whose pins were added or moved are routed again.
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [dict exists $before $name] } {
-    lassign [dict get $before $name] location master
-    if { $location == [$inst getLocation] && $master == [[$inst getMaster] getName] } {
-      continue
-    }
+# Routing again only the touched nets left the router with hundreds of
+# thousands of markers against the kept wires, so every signal wire is
+# routed again from new global routes, as in the route stage.
+set rerouted 0
+foreach net [$block getNets] {
+  if { [$net isSpecial] } {
+    continue
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net != "NULL" && ![$net isSpecial] } {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-dict for {name net} $touched {
   set wire [$net getWire]
   if { $wire != "NULL" } {
     odb::dbWire_destroy $wire
+    incr rerouted
   }
 }
-puts "ECO: [dict size $touched] nets routed again"
-global_route -end_incremental
+puts "ECO: $rerouted nets routed again"
+source $::env(FASTROUTE_TCL)
+global_route -congestion_iterations 30 -verbose
+repair_antennas -iterations 5
 
 set routing_arguments [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
 if { [env_var_exists_and_non_empty dbProcessNode] } {
   lappend routing_arguments -db_process_node $::env(dbProcessNode)
 }
 detailed_route {*}$routing_arguments
-repair_antennas
-detailed_route {*}$routing_arguments
+if { [repair_antennas] } {
+  detailed_route {*}$routing_arguments
+}
+for { set round 1 } { $round < 5 && [check_antennas] } { incr round } {
+  repair_antennas
+  detailed_route {*}$routing_arguments
+}
 check_antennas
 
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
+
+write_db $::env(RESULTS_DIR)/5_4_eco.odb
 
 # timing after the ECO
 extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -135,6 +188,6 @@ puts "After the ECO:"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-report_checks -path_delay min -corner fast -group_path_count 5 -format end
-
-write_db $::env(RESULTS_DIR)/5_4_eco.odb
+report_checks -path_delay max -group_path_count 3 -format end
+report_checks -path_delay max -digits 3
+report_checks -path_delay min -group_path_count 3 -format end

@@ -122,6 +122,7 @@ set async_outputs [get_ports {link_hold irq spi_miso}]
 # These inputs are synchronized on chip and have no port budget, so their pad
 # paths are bounded instead.
 set_max_delay $crossing_bound -ignore_clock_latency -from $async_inputs
+# no hold check on an asynchronous input
 set_false_path -hold -from $async_inputs
 
 # The FPGA and the host synchronize link_hold and irq, and the SPI host reads
@@ -134,6 +135,7 @@ set synchronizer_inputs [get_pins -hierarchical *first_stage*/D]
 # Each first stage takes a signal from another clock or a pad, so the path
 # is bounded and its hold check is dropped.
 set_max_delay $crossing_bound -ignore_clock_latency -to $synchronizer_inputs
+# no hold check into a first stage
 set_false_path -hold -to $synchronizer_inputs
 
 # reset synchronizers
@@ -144,6 +146,7 @@ set reset_clears [get_pins -hierarchical *stages*/RESET_B]
 # samples a constant 1, so a release that misses removal only delays the
 # synchronized release by one cycle, which is the synchronizer's purpose.
 set_max_delay $crossing_bound -ignore_clock_latency -to $reset_clears
+# no removal check on a synchronizer's clear
 set_false_path -hold -to $reset_clears
 
 # fifo words
@@ -159,8 +162,11 @@ foreach clock {core_clk link_clk} {
 # FIFO words are written on one clock and read on the other only after the
 # synchronized write pointer has passed them, so they are stable when read.
 set_max_delay $crossing_bound -ignore_clock_latency -from $fifo_words(link_clk) -to [get_clocks core_clk]
+# link FIFO words, no hold check
 set_false_path -hold -from $fifo_words(link_clk) -to [get_clocks core_clk]
+# host FIFO words, bounded the same way
 set_max_delay $crossing_bound -ignore_clock_latency -from $fifo_words(core_clk) -to [get_clocks link_clk]
+# host FIFO words, no hold check
 set_false_path -hold -from $fifo_words(core_clk) -to [get_clocks link_clk]
 
 # memory test results
@@ -169,6 +175,7 @@ set tap_data [get_pins -hierarchical *dr_shift*/D]
 # The TAP captures the BIST results and fail flags only while the synchronized
 # done holds them still, so they are bounded by the TCK period.
 set_max_delay 50.0 -ignore_clock_latency -from [get_clocks core_clk] -to $tap_data
+# BIST results into the TAP, no hold check
 set_false_path -hold -from [get_clocks core_clk] -to $tap_data
 
 # scan data
@@ -187,8 +194,11 @@ if {$mode ne "shift" && [llength $scan_data]} {
   # register resets to 0 and samples it, so scan enable never selects SCD.
   # In loc scan enable has fallen before the launch edge and rises only after
   # the capture edge, so SCD is not sampled at speed. The paths, the ones
-  # between core_clk and link_clk among them, are bounded and not timed.
-  set_max_delay $crossing_bound -ignore_clock_latency -to $scan_data
+  # between core_clk and link_clk among them, are bounded by the 20 ns half
+  # period of shift, since the hold delay that shift needs on the chain
+  # heads would not fit the at-speed period.
+  set_max_delay 20.0 -ignore_clock_latency -to $scan_data
+  # scan data, no hold check outside shift
   set_false_path -hold -to $scan_data
 }
 
@@ -202,6 +212,7 @@ if {$mode eq "loc"} {
   # the retiming register's input, are timed in shift and only bounded here,
   # as for an asynchronous pin.
   set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports scan_en]
+  # the scan_en pad, no hold check at speed
   set_false_path -hold -from [get_ports scan_en]
 
   # The tester holds the functional inputs still at speed. host_ready's round

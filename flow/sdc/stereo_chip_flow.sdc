@@ -147,3 +147,14 @@ set lockup_latches [get_cells -quiet scan_lockup_*]
 if {[llength $lockup_latches]} {
   set_max_delay 20.0 -from $lockup_latches
 }
+
+# scan inputs
+# link_data[7:0] also feed the chain heads' scan inputs, which only shift
+# uses, at 40 ns with the 16 ns pad budget of shift. The setup bound is that
+# 24 ns, so that hold repair on these pins is not held back by the at-speed
+# period here.
+set scan_inputs [get_ports {link_data[0] link_data[1] link_data[2] link_data[3] link_data[4] link_data[5] link_data[6] link_data[7]}]
+set scan_data_pins [get_pins -quiet -hierarchical */SCD]
+if {[llength $scan_data_pins]} {
+  set_max_delay 24.0 -from $scan_inputs -to $scan_data_pins
+}

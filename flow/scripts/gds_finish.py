@@ -1,0 +1,165 @@
+import math
+import time
+
+import pya
+
+# -rd fill=0 adds the seal ring alone
+with_fill = globals().get("fill", "1") != "0"
+started = time.time()
+
+
+def report(step):
+    print(f"gds_finish: {step} ({time.time() - started:.0f} s)", flush=True)
+
+
+layout = pya.Layout()
+layout.read(input_gds)
+top = layout.top_cell()
+dbu = layout.dbu
+
+
+def um(value):
+    return round(value / dbu)
+
+
+def layer(number, datatype=0):
+    return layout.layer(number, datatype)
+
+
+def shapes(number, datatype, box, depth=None):
+    iterator = top.begin_shapes_rec_touching(layer(number, datatype), box)
+    if depth is not None:
+        iterator.min_depth = iterator.max_depth = depth
+    return pya.Region(iterator)
+
+
+# die from the flow's DIEAREA boundary
+boundary = pya.Region(top.shapes(layer(189, 4)))
+die = boundary.bbox() if not boundary.is_empty() else top.bbox()
+report(f"read {top.name}, die {die.width() * dbu:.2f} x {die.height() * dbu:.2f} um")
+
+# seal ring
+# The kit's PCell takes the size inside its EdgeSeal.boundary margin, so that
+# the boundary ends exactly on the die edge.
+library = pya.Library.library_by_name("SG13_dev")
+sealring = library.layout().pcell_declaration("sealring")
+margin = float(sealring.params_as_hash(sealring.get_parameters())["edgeBox"].default.rstrip("u"))
+sealring_cell = layout.add_pcell_variant(library, sealring.id(), {
+    "l": f"{die.width() * dbu - 2 * margin}u",
+    "w": f"{die.height() * dbu - 2 * margin}u",
+})
+top.insert(pya.CellInstArray(sealring_cell, pya.Trans(die.p1)))
+report("seal ring added")
+
+# fill area
+# Fill stays 5 um inside the seal ring's inner edge.
+fill_area = shapes(39, 0, die).merged().holes().sized(um(-5.0))
+
+# macros and pads
+# Standard cells are one row (3.78 um) high. Anything taller is a macro, a pad
+# or a bond pad, and no fill goes into it on the layers that it draws on.
+blocks = []
+for cell in layout.each_cell():
+    outline = cell.bbox(layer(189, 4))
+    if not outline.empty() and outline.height() > um(3.78):
+        blocks += [(cell, parent.child_inst().bbox()) for parent in cell.each_parent_inst() if parent.parent_cell_index() == top.cell_index()]
+report(f"{len(blocks)} macros and pads")
+
+
+def block_outlines(number):
+    return pya.Region([outline for cell, outline in blocks if not cell.bbox(layer(number, 0)).empty()])
+
+
+# Fill runs in tiles of 200 um, which keeps each boolean small. Squares are
+# placed on a grid of their own in each free polygon, so that they also fit
+# the narrow gaps between cells and wires. That grid follows the polygon's
+# own edges, so the polygons are snapped to the 5 nm manufacturing grid first.
+def tiles():
+    step = um(200.0)
+    for x in range(die.left, die.right, step):
+        for y in range(die.bottom, die.top, step):
+            yield pya.Box(x, y, x + step, y + step)
+
+
+def fill(cell, tile, region, pitch):
+    footprint = pya.Box(0, 0, um(pitch), um(pitch))
+    free = (region & pya.Region(tile)).snapped(um(0.005), um(0.005))
+    top.fill_region(free, cell.cell_index(), footprint, None, None, pya.Vector(), None, pya.Box())
+
+
+def count(cell):
+    return sum(parent.inst().size() for parent in cell.each_parent_inst())
+
+
+def square(cell, number, datatype, pitch, size):
+    edge = (pitch - size) / 2
+    cell.shapes(layer(number, datatype)).insert(pya.Box(um(edge), um(edge), um(edge + size), um(edge + size)))
+
+
+# activ and gatpoly
+# Each unit is an Activ:filler square under a GatPoly:filler square that
+# encloses it by 0.2 um (GFil.j asks 0.18). The units keep out of every cell,
+# since no device layer may lie over a cell, so only the device shapes near
+# the gaps between cells are read. Cont lies inside Activ or GatPoly, whose
+# keep-out covers it.
+front_end_distances = [
+    (1, 0, 1.1), (5, 0, 1.1), (7, 21, 1.1), (14, 0, 1.1), (28, 0, 1.1), (31, 0, 1.1),
+    (32, 0, 1.1), (26, 0, 1.1), (46, 21, 1.5), (41, 0, 11.2), (1, 23, 0.0), (5, 23, 0.0),
+]
+if with_fill:
+    pitch = 5.7
+    cell = layout.create_cell("stereo_chip_fill_activ")
+    for tile in tiles():
+        window = tile.enlarged(um(12.0))
+        gaps = (fill_area & pya.Region(tile)) - shapes(189, 4, window, depth=1).sized(um(1.0))
+        if gaps.is_empty():
+            continue
+        near = gaps.sized(um(12.0))
+        keepout = pya.Region()
+        for number, datatype, distance in front_end_distances:
+            keepout += shapes(number, datatype, window).interacting(near).sized(um(distance))
+        fill(cell, tile, gaps - keepout, pitch)
+    square(cell, 5, 22, pitch, 4.8)
+    square(cell, 1, 22, pitch, 4.4)
+    report(f"Activ and GatPoly: {count(cell)} units")
+
+# metals
+# Each layer gets its own square size on a fixed pitch, chosen after the
+# squares are placed so that the layer ends near its target density. Fill
+# keeps 0.5 um or more from Metal1 to Metal5 (MFil.c asks 0.42) and 3.5 um
+# from the top metals (TM1Fil.c asks 3.0). Metal1 takes a finer pitch, since
+# its only free room in the rows is a band of about 2.3 um between the rails.
+metals = [
+    ("metal1", 8, 2.0, 1.0, 1.5, 0.5, 0.45),
+    ("metal2", 10, 5.0, 1.0, 4.0, 0.6, 0.45),
+    ("metal3", 30, 5.0, 1.0, 4.0, 0.6, 0.45),
+    ("metal4", 50, 5.0, 1.0, 4.0, 0.6, 0.45),
+    ("metal5", 67, 5.0, 1.0, 4.0, 0.6, 0.45),
+    ("topmetal1", 126, 13.0, 5.0, 9.5, 3.5, 0.40),
+    ("topmetal2", 134, 13.0, 5.0, 9.5, 3.5, 0.40),
+]
+for name, number, pitch, smallest, largest, distance, target in metals if with_fill else []:
+    cell = layout.create_cell(f"stereo_chip_fill_{name}")
+    blocked = block_outlines(number)
+    existing_area = 0
+    for tile in tiles():
+        window = tile.enlarged(um(distance + 1.0))
+        existing = shapes(number, 0, window)
+        existing_area += (existing & pya.Region(tile)).area() * dbu * dbu
+        keepout = (existing + shapes(number, 2, window)).sized(um(distance))
+        keepout += shapes(number, 23, window) + shapes(160, 0, window) + blocked
+        fill(cell, tile, fill_area - keepout, pitch)
+
+    die_area = die.area() * dbu * dbu
+    squares = count(cell)
+    wanted = max(0.0, target * die_area - existing_area)
+    size = math.sqrt(wanted / squares) if squares else smallest
+    size = math.floor(min(largest, max(smallest, size)) * 100) / 100
+    square(cell, number, 22, pitch, size)
+    final = existing_area + squares * size * size
+    report(f"{name}: {squares} squares of {size:.2f} um, {100 * existing_area / die_area:.1f}% to {100 * final / die_area:.1f}%")
+
+options = pya.SaveLayoutOptions()
+options.write_context_info = False
+layout.write(output_gds, options)
+report(f"wrote {output_gds}")

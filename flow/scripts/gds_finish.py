@@ -128,10 +128,13 @@ if with_fill:
 # squares are placed so that the layer ends near its target density. Fill
 # keeps 0.5 um or more from Metal1 to Metal5 (MFil.c asks 0.42) and 3.5 um
 # from the top metals (TM1Fil.c asks 3.0). Metal1 takes a finer pitch, since
-# its only free room in the rows is a band of about 2.3 um between the rails.
+# its only free room in the rows is a band of about 2.3 um between the rails,
+# and so does Metal2, whose routes leave few 5 um gaps (30.6% with them,
+# 33.4% with 1.5 um squares at this pitch). Its squares stand at the kit's
+# 0.42 um fill spacing, and 0.45 um from wires, to reach the 35% minimum.
 metals = [
     ("metal1", 8, 2.0, 1.0, 1.5, 0.5, 0.45),
-    ("metal2", 10, 5.0, 1.0, 4.0, 0.6, 0.45),
+    ("metal2", 10, 2.0, 1.0, 1.58, 0.45, 0.45),
     ("metal3", 30, 5.0, 1.0, 4.0, 0.6, 0.45),
     ("metal4", 50, 5.0, 1.0, 4.0, 0.6, 0.45),
     ("metal5", 67, 5.0, 1.0, 4.0, 0.6, 0.45),

@@ -220,6 +220,11 @@ if {$mode eq "loc"} {
   # its 4.5 ns budget is met at the functional 10 ns period.
   set_case_analysis 1 [get_ports host_ready]
 
+  # The tester holds the link inputs still at speed as well, so they launch
+  # nothing in this mode. Their 4.5 ns budget is timed in func and bist, and
+  # the chain heads' scan inputs in shift.
+  set_false_path -from $link_inputs
+
   # The tester masks the functional outputs at speed, so the host outputs are
   # not strobed in this mode. Their 4.5 ns budget is timed in func and bist,
   # and the chain ends on host_data[7:0] in shift.

@@ -187,3 +187,37 @@ The plan with the fixes above was reviewed again, and these five cases were foun
        ``set_max_delay -ignore_clock_latency`` of the shorter period, 7.518 ns.
      - The bound in the ``func`` constraints, checked by the timing and clock-domain crossing
        reports.
+
+Results on the layout
+=====================
+
+The findings whose cover needs a layout were measured on the routed and finished layout of run
+eco-1, with the sign-off run's extracted parasitics, one corner a session.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 54
+
+   * - No.
+     - Run
+     - Result
+   * - 6
+     - ``make loc-pattern`` on the final netlist, and ``loc`` timing of the retimed fall
+     - Three patterns (two on ``core_clk``, one on ``link_clk``), 35,020 flop comparisons, no
+       mismatch; with the pad's OR removed the simulation fails with 16,037. The retimed fall
+       meets the launch edge with 1.41 ns of setup at the slow corner and 0.53 ns of hold at the
+       fast corner. The pad's own rise misses its 7.518 ns bound in ``loc`` by 0.76 ns (listed
+       in the open items).
+   * - 10
+     - Region densities of the placed run place-3 and the layout picture of eco-1
+     - Band between the stacks 44.5%, pair channels 36.5 to 51.8%, north of the stacks 38.6%,
+       matcher window 42.3%. Global and detailed routing left no overflow and no router marker.
+   * - 12
+     - ``jtag_tdo`` slack at the slow corner
+     - +21.15 ns in each of ``func``, ``shift``, ``loc`` and ``bist`` against the strobe one
+       TCK period after the falling edge. The rising-edge reading, with the strobe on the next
+       rising edge, would give -3.85 ns.
+   * - 13
+     - ``bist`` timing of the macro read paths
+     - 384 read paths from ``A_DOUT`` are timed in ``bist``, the worst with +0.53 ns of setup at
+       the slow corner.

@@ -15,7 +15,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   WORK_HOME=$(FLOW_WORK) \
   NUM_CORES=$(FLOW_CORES)
 
-.PHONY: synth floorplan place place-image cts grt route eco final handoff flow-clean
+.PHONY: synth floorplan place place-image cts grt route eco final handoff layout-image flow-clean
 
 synth:
 	$(ORFS) synth
@@ -69,6 +69,11 @@ handoff:
 	cp $(FLOW_RESULTS)/scan_chains.txt $(HANDOFF_DIR)/scan_chains.txt
 
 include $(FLOW_DIR)/final.mk
+
+# routed layout picture
+layout-image:
+	LAYOUT_ODB=$(FLOW_RESULTS)/6_final.odb LAYOUT_IMAGE=$(FLOW_WORK)/layout.png \
+	  xvfb-run -a openroad -no_init $(FLOW_DIR)/scripts/layout_image.tcl
 
 flow-clean:
 	$(ORFS) clean_all

@@ -62,7 +62,29 @@ and timed one corner a session.
      - not run
      - `grt-1`_
 
+   * - route-1
+     - detailed route, GDS, whole sign-off
+     - -1.24 (scan path in func)
+     - see record
+     - -0.37 (shift, slow)
+     - 0 on every layer
+     - 107,763 (201,626 fillers), 52.8% with macros
+     - 0 router markers; 738 kit-deck markers, all density (no fill yet)
+     - `route-1`_
+
+   * - eco-1
+     - ECO, routed again, sealed and filled GDS, whole sign-off
+     - -1.17 (host_ready, func)
+     - see record
+     - -0.29 (shift, slow)
+     - 0 on every layer
+     - 108,259, 52.9% with macros
+     - 0 router markers; 665 kit-deck markers
+     - `eco-1`_
+
 .. _place-1: place-1.rst
 .. _place-2: place-2.rst
 .. _place-3: place-3.rst
 .. _grt-1: grt-1.rst
+.. _route-1: route-1.rst
+.. _eco-1: eco-1.rst

@@ -52,7 +52,7 @@ reason = "The specification's 5 pF board load lies above the output pads' own Li
 
 # scan, added at placement
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0, "core_clk_scan_enable_or/X" = 0, "link_clk_scan_enable_or/X" = 0 }
+hold = { scan_en = 0, test_mode = 0, "core_clk_scan_enable_or/A" = 0, "core_clk_scan_enable_or/B" = 0, "link_clk_scan_enable_or/A" = 0, "link_clk_scan_enable_or/B" = 0 }
 stage = "layout"
 reason = "scan flops, chain stitching, lockup latches and the scan-enable gates are added after synthesis; test_mode low selects the functional pads and the clock gates' own enables, and scan enable (the pad ORed with its retiming register) is low in function"
 
@@ -64,7 +64,8 @@ reason = "a lockup latch at each change between core_clk and link_clk in a scan 
 
 # registers clocked apart from their tree for the pin timing
 [[timing.offset]]
-name = ["u_core/u_host_transmitter.host_data*", "u_core/u_host_transmitter.host_valid*", "u_core/u_host_transmitter.host_last*"]
+name = ["u_core/u_host_transmitter.host_data*", "u_core/u_host_transmitter.host_valid*", "u_core/u_host_transmitter.host_last*",
+        "u_core/u_host_transmitter.valid_registered*"]
 reason = "the host output registers are clocked about 1.4 ns after the rest of the link tree, so that the host_ready round trip through the forwarded host_clk fits the 10 ns period while the outputs keep their setup and hold"
 
 [[timing.offset]]
@@ -238,7 +239,7 @@ reason = "A lockup latch holds scan data for half a cycle where a chain changes 
 [[crossing]]
 scheme = "other"
 modes = ["loc"]
-from = ["link_data"]
+from = ["link_data", "link_valid", "link_first"]
 reason = "In launch-off-capture the tester holds the link pins still, the scan inputs on link_data[7:0] among them, so no path from them is launched at speed."
 
 [[crossing]]

@@ -210,8 +210,9 @@ if {$mode eq "loc"} {
   # At speed only the retimed fall of scan enable takes part, timed from the
   # retiming registers to the launch edge. The pad's own paths, the rise and
   # the retiming register's input, are timed in shift and only bounded here,
-  # as for an asynchronous pin.
-  set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports scan_en]
+  # as for an asynchronous pin, by the 20 ns half period of shift in which
+  # the tester moves the pad.
+  set_max_delay 20.0 -ignore_clock_latency -from [get_ports scan_en]
   # the scan_en pad, no hold check at speed
   set_false_path -hold -from [get_ports scan_en]
 
@@ -222,8 +223,11 @@ if {$mode eq "loc"} {
 
   # The tester holds the link inputs still at speed as well, so they launch
   # nothing in this mode. Their 4.5 ns budget is timed in func and bist, and
-  # the chain heads' scan inputs in shift.
-  set_false_path -from $link_inputs
+  # the chain heads' scan inputs in shift. Here they keep the 20 ns bound of
+  # a shift half period, as the scan data do.
+  set_max_delay 20.0 -ignore_clock_latency -from $link_inputs
+  # the held link inputs, no hold check at speed
+  set_false_path -hold -from $link_inputs
 
   # The tester masks the functional outputs at speed, so the host outputs are
   # not strobed in this mode. Their 4.5 ns budget is timed in func and bist,

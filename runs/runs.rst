@@ -10,7 +10,7 @@ routability estimate until a run reaches global routing, and the router's own fi
 DRC is not run before detailed routing. From the clock tree on, slacks are with propagated clocks
 and timed one corner a session.
 
- ``runs/signoff.csv`` is written by ``signoff run signoff/stereo_chip.toml --record`` and holds the
+``runs/signoff.csv`` is written by ``signoff run signoff/stereo_chip.toml --record`` and holds the
 main figures of the last recorded sign-off run (eco-1), against which the next run's record check
 compares.
 

@@ -41,7 +41,7 @@ scan paths, slew at the macros' BIST inputs, and the insertion delay of the host
 | Routing on Metal1 to Metal5 | no router marker; the signal ports are the kit's bond pads on TopMetal2 (listed) | eco-1, sign-off routing |
 | Static IR drop within 1.6% at the workload's power | VDD 8.9 mV (0.74%), VSS 9.5 mV (0.79%) | eco-1, sign-off ir |
 | Supply current density under 70% of the DC limit | worst 59.3% of the DC limit, in a flop's own Metal1 supply pin; grid wires at most 34% | eco-1, `make final-checks` |
-| DRC and LVS clean, GDS with seal ring and fill | LVS passes on the sealed and filled GDS. The kit's deck finds 665 markers: 530 NW.b1 and 96 TopVia2 width and space markers, which the fill step or the pad straps bring in (the unfilled GDS of route-1 showed only density markers), and 39 800 um windows of Metal2 to Metal5 under the 25% local density. Global densities pass (Metal2 35.7%) | eco-1, sign-off drc and lvs |
+| DRC and LVS clean, GDS with seal ring and fill | LVS passes on the sealed and filled GDS. The kit's deck finds 665 markers: 530 NW.b1 and 96 TopVia2 width and space markers, first seen on the filled GDS (the unfilled GDS of route-1 showed only density markers), and 39 windows of 800 um on Metal2 to Metal5 under the 25% local density. Global densities pass (Metal2 35.7%) | eco-1, sign-off drc and lvs |
 
 The chip is one flat level, so no flat timing across a hierarchy applies. The runs are recorded
 in `runs/`, one table and a short record for each run that decided something. The timing figures rest on the macro's own slow, typical and fast Liberty views.

@@ -364,7 +364,9 @@ so a full load takes 1,478 shift cycles (59.1 us at 25 MHz). The chain orders co
 hand-off views. The TAP and the two scan-enable retiming registers are not scanned.
 
 Throughout scan the tester holds ``test_mode`` high, ``rst_n`` high, ``jtag_trst_n`` low,
-``spi_cs_n`` high and ``spi_sclk`` low.
+``spi_cs_n`` high and ``spi_sclk`` low. With ``test_mode`` high, ``rst_n`` clears every flop
+directly, so a reset is applied only between shift cycles and released at least 40 ns before the
+next clock edge.
 
 1. Shift: ``scan_en`` high, ``core_clk`` and ``link_clk`` at 25 MHz in phase. Scan inputs are
    valid no later than 16 ns after the rising edge, and scan outputs no later than 18 ns before

@@ -241,10 +241,3 @@ scheme = "other"
 modes = ["loc"]
 from = ["link_data", "link_valid", "link_first"]
 reason = "In launch-off-capture the tester holds the link pins still, the scan inputs on link_data[7:0] among them, so no path from them is launched at speed."
-
-[[crossing]]
-scheme = "other"
-modes = ["shift", "loc"]
-from = ["u_core.u_grid_right_1.rdata[31]", "u_core.u_grid_right_3.wdata_q[0]", "u_core.u_ring_right_odd.wdata_q[31]", "u_core.u_triangulator.sum_x[0]", "u_core.u_host_fifo.storage[1][1]"]
-to = ["host_data"]
-reason = "host_data[7:0] are the scan outputs, which the tester strobes in phase with both pad clocks while the chains shift, so chains that end in the core domain drive them from core_clk. In launch-off-capture the tester masks them."

@@ -157,6 +157,51 @@ proc average_arrival { pins } {
   return [expr { $sum / max(1, [llength $pins]) }]
 }
 
+# registers on trunk nets
+# The tree builder hangs a few registers straight on nets between its own
+# buffers, up to a millimetre from the driver (route-2: the link scan-enable
+# retiming register at 193 ps of clock slew). Each gets a leaf buffer beside it.
+set trunk_master [[ord::get_db] findMaster sg13g2_buf_4]
+set trunk_reach [ord::microns_to_dbu 200.0]
+set trunk_leaves 0
+proc inst_center { inst } {
+  set box [$inst getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+foreach net [$block getNets] {
+  if { [$net getSigType] != "CLOCK" || [$net isSpecial] } {
+    continue
+  }
+  set driver ""
+  set buffers 0
+  set registers {}
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if { [$iterm isOutputSignal] } {
+      set driver [$iterm getInst]
+    } elseif { [string match sg13g2_buf_* [$master getName]] } {
+      incr buffers
+    } elseif { [[$iterm getMTerm] getName] == "CLK" && [$master findMTerm Q] != "NULL" } {
+      lappend registers $iterm
+    }
+  }
+  if { $driver == "" || $buffers == 0 } {
+    continue
+  }
+  lassign [inst_center $driver] driver_x driver_y
+  foreach iterm $registers {
+    lassign [inst_center [$iterm getInst]] x y
+    if { abs($x - $driver_x) + abs($y - $driver_y) <= $trunk_reach } {
+      continue
+    }
+    $iterm disconnect
+    set leaf [branch_buffer "clock_trunk_leaf_$trunk_leaves" $trunk_master $x $y $net]
+    $iterm connect $leaf
+    incr trunk_leaves
+  }
+}
+puts "Trunk registers: $trunk_leaves given a leaf buffer"
+
 # forwarded host clock
 # The host pad takes link_clk straight from the link pad through a run of
 # large buffers at a long pitch across the north of the stacks, so that the

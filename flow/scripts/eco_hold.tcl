@@ -26,9 +26,12 @@ foreach inst [$block getInsts] {
 remove_fillers
 
 # Slew, capacitance and fanout, with the library's fanout limit of 8 set
-# for the resizer, which does not take it from Liberty.
+# for the resizer, which does not take it from Liberty. The full reroute
+# below lengthens some nets, so slew and capacitance keep a fifth in hand
+# (route-2 left macro read pins at 77 fF against 64).
 set_max_fanout 8 [current_design]
-repair_design -verbose
+set design_margins {-slew_margin 20 -cap_margin 20}
+repair_design -verbose {*}$design_margins
 
 # clock nets over the fanout limit
 # The tree builder left a few roots with more than 8 sinks (the jtag_tck
@@ -78,7 +81,7 @@ puts "ECO: $split_count clock buffers split roots over the fanout limit"
 # Hold only, then slew again behind the new delay cells. Setup was
 # repaired after the tree and on the global routes.
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0.0 -verbose
-repair_design -verbose
+repair_design -verbose {*}$design_margins
 
 # Only new and resized cells may move: the rest stay locked in place.
 set locked {}
@@ -134,7 +137,7 @@ puts "On the new global routes:"
 report_worst_slack -min
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0.0 -verbose
 reroute_changed
-repair_design -verbose
+repair_design -verbose {*}$design_margins
 reroute_changed
 check_placement -verbose
 

@@ -121,7 +121,16 @@ set async_outputs [get_ports {link_hold irq spi_miso}]
 
 # These inputs are synchronized on chip and have no port budget, so their pad
 # paths are bounded instead.
-set_max_delay $crossing_bound -ignore_clock_latency -from $async_inputs
+# In shift and launch-off-capture, rst_n clears every flop straight through
+# the synchronizers' bypass. The tester changes it only between shift cycles
+# at 25 MHz and holds it high from the first shift to the last capture, so
+# there it is bounded by the shift period.
+if {$mode in {shift loc}} {
+  set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {jtag_trst_n spi_sclk spi_cs_n spi_mosi}]
+  set_max_delay 40.0 -ignore_clock_latency -from [get_ports rst_n]
+} else {
+  set_max_delay $crossing_bound -ignore_clock_latency -from $async_inputs
+}
 # no hold check on an asynchronous input
 set_false_path -hold -from $async_inputs
 

@@ -496,7 +496,10 @@ Scan
 
 Scan uses eight chains. Chain k runs from ``link_data[k]`` to ``host_data[k]`` while
 ``test_mode`` is high. The chains are ordered by placement, their lengths are within 1% of each
-other, and a lockup latch sits at every change between ``core_clk`` and ``link_clk``. The TAP and
+other, and a lockup latch sits at every change between ``core_clk`` and ``link_clk``. Each chain
+takes its ``core_clk`` flops first and its ``link_clk`` flops last, because the ``host_data`` pads
+are timed on the clock forwarded from ``link_clk``, and no part of a chain ends on a synchronizer's
+first stage. The TAP and
 the two scan-enable retiming registers are not scanned. ``test_mode`` selects the scan pads,
 bypasses the reset synchronizers so that ``rst_n`` drives the asynchronous resets directly, and
 enables the test input of every clock gate.

@@ -101,10 +101,11 @@ export CTS_BUF_DISTANCE = 200
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_prepare.tcl
 export MACRO_CLOCK_LEAD = 0.5
 # The host output registers are clocked later than the rest of the link
-# tree by this delay. Run r4 had them at 2.81 ns (slow, global routes) with
-# 1.0 ns, host_ready 0.22 ns short and the outputs 2 ns to spare, and 0.7 ns
-# below the insertion limit.
-export HOST_REGISTER_DELAY = 1.5
+# tree by this delay, taken on placement estimates. Run route-3 had 1.5 ns,
+# which put them at 3.48 to 3.66 ns on the sign-off extraction against the
+# insertion limit of 3.5 ns, with host_ready at +0.04 ns and the outputs'
+# hold at +0.68 ns at the fast corner.
+export HOST_REGISTER_DELAY = 1.2
 
 # estimates
 # Wire and via parasitics fitted to the sign-off extraction of run eco-1,

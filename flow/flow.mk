@@ -42,7 +42,7 @@ route:
 eco:
 	cp $(FLOW_DIR)/scripts/eco_hold.tcl $(FLOW_DIR)/scripts/host_port_nets.tcl \
 	  $(FLOW_DIR)/scripts/host_port_repair.tcl $(FLOW_WORK)/
-	$(ORFS) NUM_CORES=$(ROUTE_CORES) ECO_HOLD_MARGIN=0.1 RUN_LOG_NAME_STEM=5_4_eco \
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) ECO_HOLD_MARGIN=0.1 ECO_SETUP_MARGIN=0.2 RUN_LOG_NAME_STEM=5_4_eco \
 	  RUN_SCRIPT=$(FLOW_WORK)/eco_hold.tcl run
 	cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb
 

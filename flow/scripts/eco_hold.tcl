@@ -139,6 +139,12 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0.0 -verb
 reroute_changed
 repair_design -verbose {*}$design_margins
 reroute_changed
+
+# The full route moves setup too (route-3: the SPI read's plane word from
+# +0.28 to -0.09 ns), so setup is repaired once on the new routes, keeping
+# the hold just repaired.
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+reroute_changed
 check_placement -verbose
 
 foreach net [$block getNets] {

@@ -4,7 +4,7 @@ CONFIG := signoff/stereo_chip.toml
 
 .PHONY: all test bench mutants early check-floorplan ci signoff clean
 .PHONY: place-ci early-ci check-floorplan-ci check-floorplan-bad insertion-delay
-.PHONY: exception-checks-bad window-turnover-bad cal-done-bad reset-xcheck reset-xcheck-bad scan-shift scan-shift-bad layout final-checks power-checks-bad gds-finish-bad loc-pattern loc-pattern-bad
+.PHONY: insertion-delay-bad exception-checks-bad window-turnover-bad cal-done-bad reset-xcheck reset-xcheck-bad scan-shift scan-shift-bad layout final-checks power-checks-bad gds-finish-bad loc-pattern loc-pattern-bad
 
 all: place-image
 
@@ -94,12 +94,16 @@ final-checks:
 	  SCAN_CHAINS_FILE=$(FLOW_RESULTS)/scan_chains.txt \
 	  CHECK_REPORT=$(FLOW_WORK)/check_floorplan_final.rpt \
 	  $(OPENROAD_BATCH) scripts/check_floorplan.tcl
-	INSERTION_ODB=$(FINAL_ODB) $(OPENROAD_BATCH) scripts/insertion_delay.tcl
+	INSERTION_ODB=$(FINAL_ODB) INSERTION_SPEF_DIR=$(SIGNOFF_OUT)/parasitics $(OPENROAD_BATCH) scripts/insertion_delay.tcl
 	RESET_XCHECK_NETLIST=$(FLOW_RESULTS)/1_2_yosys.v bash scripts/reset_xcheck.sh
 	SCAN_SHIFT_ODB=$(FINAL_ODB) SCAN_CHAINS_FILE=$(FLOW_RESULTS)/scan_chains.txt bash scripts/scan_shift.sh
 	LOC_PATTERN_ODB=$(FINAL_ODB) SCAN_CHAINS_FILE=$(FLOW_RESULTS)/scan_chains.txt bash scripts/loc_pattern.sh
 	python3 scripts/ir_per_rail.py $(SIGNOFF_OUT)
 	python3 scripts/current_density.py $(SIGNOFF_OUT)
+
+# the final insertion check must fail without the sign-off extraction
+insertion-delay-bad:
+	INSERTION_ODB=$(FINAL_ODB) bash tests/cases/insertion_delay_missing_spef.sh
 
 # the density rules must fail on the layout finished without fill
 gds-finish-bad:

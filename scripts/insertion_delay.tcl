@@ -56,8 +56,21 @@ if { [info exists ::env(INSERTION_SDC)] } {
   set sdc $::env(INSERTION_SDC)
 }
 read_sdc $sdc
-source $platform/setRC.tcl
-estimate_parasitics -placement
+
+# A routed database is timed on the sign-off run's extraction of its corner,
+# a placed one on the placement estimate.
+if { [info exists ::env(INSERTION_SPEF_DIR)] } {
+  set corner_names [dict create slow slow_1p08V_125C fast fast_1p32V_m40C]
+  set spef $::env(INSERTION_SPEF_DIR)/[dict get $corner_names $corner].spef
+  if { ![file exists $spef] } {
+    puts "INSERTION missing parasitics $spef"
+    exit 1
+  }
+  read_spef $spef
+} else {
+  source $platform/setRC.tcl
+  estimate_parasitics -placement
+}
 
 set failed 0
 foreach clock $reported_clocks {

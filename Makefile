@@ -4,7 +4,7 @@ CONFIG := signoff/stereo_chip.toml
 
 .PHONY: all test bench mutants early check-floorplan ci signoff clean
 .PHONY: place-ci early-ci check-floorplan-ci check-floorplan-bad insertion-delay
-.PHONY: exception-checks-bad window-turnover-bad cal-done-bad reset-xcheck reset-xcheck-bad scan-shift scan-shift-bad layout final-checks power-checks-bad gds-finish-bad loc-pattern loc-pattern-bad
+.PHONY: exception-checks-bad window-turnover-bad cal-done-bad reset-xcheck reset-xcheck-bad scan-shift scan-shift-bad layout final-checks power-checks-bad gds-finish-bad loc-pattern loc-pattern-bad mutant-proofs
 
 all: place-image
 
@@ -46,6 +46,10 @@ window-turnover-bad:
 # the bench must fail when a CAL_DONE write during BIST clears CAL_INVALID
 cal-done-bad:
 	bash tests/cases/cal_done_during_bist.sh
+
+# the bench's surviving mutants proved equivalent at the ports, each proof beside a case that must fail
+mutant-proofs:
+	bash tests/formal/run.sh
 
 # no control output is unknown after reset, four-state, on the synthesized netlist
 reset-xcheck: synth

@@ -44,14 +44,6 @@ module queue_reads (
         );
     end
 
-    // bin writer bound
-    always_comb begin
-        for (int bin = 0; bin < 32; bin++) begin
-            assume (left_bin_counts[5*bin +: 5] <= 5'd16);
-            assume (right_bin_counts[5*bin +: 5] <= 5'd16);
-        end
-    end
-
     // the issue sequence reads queue entries below queue_count only
     always_comb assert (!dut.window_active || (5'(dut.peak_index) < dut.queue_count));
     always_comb assert (dut.queue_count <= 5'd16);

@@ -60,7 +60,7 @@ done
 wait
 
 total=$(cat "$out"/*.verdict | wc -l)
-wrong=$(grep -c -v '^ok$' "$out"/*.verdict | awk -F: '{sum += $2} END {print sum}')
+wrong=$(cat "$out"/*.verdict | grep -c -v '^ok$')
 [ "$total" -eq "${#runs[@]}" ] || wrong=$((wrong + ${#runs[@]} - total))
 echo "${#runs[@]} runs, $wrong wrong, $((SECONDS - begin)) s"
 [ "$wrong" -eq 0 ]

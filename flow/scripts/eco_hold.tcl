@@ -143,6 +143,8 @@ reroute_changed
 # The full route moves setup too (route-3: the SPI read's plane word from
 # +0.28 to -0.09 ns), so setup is repaired once on the new routes, keeping
 # the hold just repaired.
+set ::host_port_release 1
+source [file join [file dirname [info script]] host_port_nets.tcl]
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 reroute_changed
 check_placement -verbose

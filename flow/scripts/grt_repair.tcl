@@ -33,6 +33,9 @@ set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 set_max_fanout 8 [current_design]
+set ::host_port_release 1
+source [file join [file dirname [info script]] host_port_nets.tcl]
+set ::host_port_release 0
 repair_design_helper
 reroute_changed
 repair_timing_helper -setup

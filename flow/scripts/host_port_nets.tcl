@@ -74,5 +74,12 @@ for { set level 0 } { $level < 8 && [llength $pending] > 0 } { incr level } {
 if { [llength $kept] == 0 } {
   utl::error FLW 936 "host_ready reaches no host output register."
 }
-set_dont_touch $kept
-puts "Host port: [llength $kept] nets from host_ready to the output registers kept"
+# The flag stays in the database, and setup repair stops on a kept net
+# (ODB-0372), so a later stage frees the nets first with host_port_release.
+if { [info exists ::host_port_release] && $::host_port_release } {
+  unset_dont_touch $kept
+  puts "Host port: [llength $kept] nets from host_ready to the output registers freed"
+} else {
+  set_dont_touch $kept
+  puts "Host port: [llength $kept] nets from host_ready to the output registers kept"
+}

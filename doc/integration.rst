@@ -358,9 +358,10 @@ Scan test
 =========
 
 Scan uses eight chains. With ``test_mode`` high, chain k runs from ``link_data[k]`` to
-``host_data[k]``, for k from 0 to 7. In the final layout of run eco-1 seven chains hold 1,477 flops
-and one 1,478, with a lockup latch at each of the 7 changes between ``core_clk`` and ``link_clk``,
-so a full load takes 1,478 shift cycles (59.1 us at 25 MHz). The chain orders come with the
+``host_data[k]``, for k from 0 to 7. Each chain holds its ``core_clk`` flops first and its
+``link_clk`` flops last. In the final layout of run route-3 (commit 170b3a5) five chains hold 1,542
+flops and three 1,543, with a lockup latch at each of the 8 changes from ``core_clk`` to
+``link_clk``, so a full load takes 1,543 shift cycles (61.7 us at 25 MHz). The chain orders come with the
 hand-off views. The TAP and the two scan-enable retiming registers are not scanned.
 
 Throughout scan the tester holds ``test_mode`` high, ``rst_n`` high, ``jtag_trst_n`` low,

@@ -90,13 +90,18 @@ Not worked yet:
   by up to 0.8 ns in route-2.
 - The design is about three times the first size estimate. `LANES` is 4, the smallest value that
   keeps the throughput, and the specification's planned size is corrected to the measured one.
-- The mutation check of route-2 catches 29 of 30 drawn mutants (one more is equivalent) and 17 of
-  20 in control logic. The four survivors are a constant in the left
-  sorter's queue clear (`rtl/left_sorter.sv`, line 33), two conditions in the window loader
-  (`rtl/window_loader.sv`, lines 86 and 106), and the missing reset of the SPI read flag
-  (`rtl/calibration_registers.sv`, line 616), which clears itself on the first clock edge after
-  reset since the synchronized reset lasts at least one edge. A formal proof for the first was
-  stopped after 14 minutes without a result.
+- The mutation check catches 29 of 30 drawn mutants (one more is equivalent) and 17 of 20 in
+  control logic (`make test` on commit 170b3a5). The four survivors change nothing at the chip's
+  ports, so no bench test can catch them. `make mutant-proofs` (SymbiYosys, outside CI, about
+  3 minutes) proves three of them equivalent on the units involved: the constant in the left
+  sorter's queue clear (`rtl/left_sorter.sv`, line 33) only marks slots above the queue count,
+  which the matcher never reads; `can_load` stuck at 1 in the window loader (line 106) only moves
+  an idle ring macro's address; `left_active` dropped from `loaded` (line 86) matters only for a
+  bin count above 16, which the bin writers never reach. For the missing reset of the SPI read
+  flag (`rtl/calibration_registers.sv`) only a lemma is proved, that the flag holds 0 after the
+  first clock edge of a functional reset; a whole comparison came back undecided, so the rest
+  rests on the argument that every register it reaches is still in reset before that edge. Each
+  proof has a case that must fail, and the script fails on a time-out or an undecided result.
 - The bench's reset and scan-enable checks bound into the RTL run only in `tb/run.sh`, since the
   sign-off bench takes no check that reaches inside the design. The two launch-off-capture pin
   checks never fire in functional runs, since `test_mode` stays low there; only their bad cases
@@ -110,8 +115,6 @@ Not worked yet:
 - The scan shift and launch-off-capture simulations have zero delay with both clocks in phase, so
   they cannot show whether a lockup latch is needed; that is left to the shift-mode timing.
 - The fill keeps 0.44 um from signal wires, and its coupling is not in the extracted parasitics.
-- The insertion delay check uses the placement estimate on the final database, not its
-  extraction.
 
 ## Hand-off views
 
@@ -136,7 +139,8 @@ The project needs the installed tools of the IHP SG13G2 flow machine:
   Only its SIGNOFF PASS counts as signed off. Items that are not met yet stand in
   `signoff/pending` with their figures.
 - OpenROAD-flow-scripts in `$FLOW_HOME`, with the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`.
-- Yosys (with its built-in slang front end), OpenROAD, Verilator and KLayout.
+- Yosys (with its built-in slang front end), OpenROAD, Verilator, Icarus Verilog and KLayout.
+- SymbiYosys with its ABC engine, for `make mutant-proofs` only.
 - `xvfb-run` (Debian's xvfb) for the layout picture.
 
 ## Use
@@ -170,7 +174,8 @@ Other targets:
 | `make loc-pattern` | launch-off-capture patterns through every chain of the placed netlist |
 | `make power-checks-bad`, `make gds-finish-bad`, `make loc-pattern-bad`, `make bist-netlist-bad`, `make handoff-readback-bad`, `make chain-orders-bad`, `make timing-reports-bad` | the own checks on spoiled inputs, each of which must fail |
 | `make exception-checks-bad`, `make window-turnover-bad`, `make cal-done-bad` | the bench on injected faults, each of which its checks must catch |
-| `make insertion-delay` | the project's own insertion delay check after the clock tree |
+| `make insertion-delay` | the project's own insertion delay check after the clock tree, on the placement estimate; `make final-checks` runs it on the final database with the sign-off run's extraction, and `make insertion-delay-bad` must fail without that extraction |
+| `make mutant-proofs` | the equivalence proofs of the mutation check's survivors, each with a case that must fail (SymbiYosys, outside CI) |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | the project's own check of the placed design against the floorplan and scan targets |
 | `make reset-xcheck` | four-state Icarus simulation of the synthesized netlist: no control output unknown after reset |

@@ -5,6 +5,7 @@ CONFIG := signoff/stereo_chip.toml
 .PHONY: all test bench mutants early check-floorplan ci signoff clean
 .PHONY: place-ci early-ci check-floorplan-ci check-floorplan-bad insertion-delay
 .PHONY: insertion-delay-bad exception-checks-bad window-turnover-bad cal-done-bad reset-xcheck reset-xcheck-bad scan-shift scan-shift-bad layout final-checks power-checks-bad gds-finish-bad loc-pattern loc-pattern-bad mutant-proofs
+.PHONY: pad-table pad-table-bad
 
 all: place-image
 
@@ -108,6 +109,15 @@ final-checks:
 # the final insertion check must fail without the sign-off extraction
 insertion-delay-bad:
 	INSERTION_ODB=$(FINAL_ODB) bash tests/cases/insertion_delay_missing_spef.sh
+
+# pad tables of the integration notes from the final layout
+pad-table:
+	mkdir -p build
+	PAD_TABLE_ODB=$(FINAL_ODB) PAD_TABLE_OUT=build/pad_table.rst $(OPENROAD_BATCH) scripts/pad_table.tcl
+
+# the pad tables must fail on the final layout with a pad removed
+pad-table-bad:
+	PAD_TABLE_ODB=$(FINAL_ODB) bash tests/cases/pad_table_bad_input.sh
 
 # the density rules must fail on the layout finished without fill
 gds-finish-bad:

@@ -598,25 +598,27 @@ Die and core
    * - Die height from the west and east pads
      - 24 x 80 um + 2 x 320 um + 8 um of I/O filler beside the supply pads = 2,568 um
    * - Standard cells, synthesized
-     - 1.26 mm2 without the synthesis buffers, plus 0.17 mm2 for scan flops
+     - 1.28 mm2 without the synthesis buffers, plus 0.18 mm2 for scan flops
    * - Standard cells, final (estimate)
-     - (1.26 + 0.17) x 1.18 = 1.69 mm2, with 18% for clock trees, hold delay and repair
+     - (1.28 + 0.18) x 1.185 = 1.73 mm2, with 18.5% for clock trees, hold delay and repair
    * - Macros
      - 12 x 416.64 um x 118.78 um = 0.594 mm2
    * - Core at 52% utilization, cells and macros
-     - (1.69 + 0.594) / 0.52 = 4.39 mm2
+     - (1.73 + 0.594) / 0.52 = 4.47 mm2
    * - Core height
      - 1,844.64 um, the tallest that the west and east pad rows allow
    * - Core width
-     - 4.39 mm2 / 1.845 mm = 2,378.88 um
+     - 4.47 mm2 / 1.845 mm = 2,420.64 um on the placement grid
    * - Die width
-     - 2,378.88 um + 2 x 362.4 um of pad ring, core ring and margin = 3,104 um
+     - 2,420.64 um + 2 x 361.7 um of pad ring, core ring and margin = 3,144 um
 
 The synthesized design is about three times the first estimate of 0.72 mm2, so the die is no longer
 pad-limited in height but set by the core width. At placement (run place-2) the cells take
 1.54 mm2 and the utilization is 48.6%, which leaves the 3.4 points that the clock trees, hold delay
 and repair add on the way to 52%. The north edge holds 14 pads and the south edge 10 within the
-2,464 um between the corners.
+2,504 um between the corners. The final layout of run route-3 has 1.72 mm2 of cells and a
+utilization of 51.85%, and the die of 3,144 x 2,568 um (8.07 mm2) lies inside the outline goal of
+8.08 mm2.
 
 Macro stacks
 ------------

@@ -36,7 +36,7 @@ export DONT_USE_CELLS += sg13g2_IOPad*
 # 1,281,573, plus scan replacement (12,175 flops at 14.5 more each) 176,468,
 # plus the growth of clock trees, repair and hold delay cells, which run
 # eco-1 measured at 20.8%. At 18.5% with the macros (593,862) and 52% the
-# core is 2420.64 um wide and the die 3146 x 2568 um, just inside the outline
+# core is 2420.64 um wide and the die 3144 x 2568 um, just inside the outline
 # of 8,080,000 um2. A growth of up to 20.2% keeps the finished core within
 # 52.5%. The height is the tallest that the west and east pads leave
 # with 40 um between core and pads for the core ring.

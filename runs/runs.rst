@@ -11,7 +11,7 @@ DRC is not run before detailed routing. From the clock tree on, slacks are with 
 and timed one corner a session.
 
 ``runs/signoff.csv`` is written by ``signoff run signoff/stereo_chip.toml --record`` and holds the
-main figures of the last recorded sign-off run (route-2), against which the next run's record check
+main figures of the last recorded sign-off run (route-3), against which the next run's record check
 compares.
 
 The flow's placement and global-route estimates are compared with sign-off on the eco-1 layout in
@@ -108,6 +108,15 @@ The flow's placement and global-route estimates are compared with sign-off on th
      - 109,499, 53.1% with macros
      - 0 router markers; 531 kit-deck markers
      - `route-2`_
+   * - route-3
+     - ECO, routed again, sealed and filled GDS, whole sign-off (flow run r5, layout commit 170b3a5, sign-off at 3af341a)
+     - -0.378 (loc, slow)
+     - -3.32 (loc, slow)
+     - +0.075 (fast)
+     - 0 on every layer
+     - 109,939, 51.85% with macros
+     - 0 kit-deck markers
+     - `route-3`_
 
 .. _place-1: place-1.rst
 .. _place-2: place-2.rst
@@ -117,4 +126,5 @@ The flow's placement and global-route estimates are compared with sign-off on th
 .. _eco-1: eco-1.rst
 .. _grt-2: grt-2.rst
 .. _route-2: route-2.rst
+.. _route-3: route-3.rst
 .. _correlation-eco-1: correlation-eco-1.rst

@@ -9,82 +9,67 @@ with twelve 256 x 32 SRAM macros, inside a 72-pad ring, with eight scan chains a
 BIST run over JTAG. The specification is in `doc/plan.rst`, the ports and registers in
 `doc/interface.rst`, and the review of the plan in `doc/design_review.rst`.
 
-![routed layout of run route-2](runs/route-2.png)
+![routed layout of run route-3](runs/route-3.png)
 
-The picture is the routed layout of run route-2 (commit 868423c): the pad ring, the two macro
-stacks on the west and east edges of the core, the power grid on the top metals and the signal
-routing on Metal2 to Metal5.
+The picture is the routed layout of run route-3 (layout commit 170b3a5): the pad ring, the two
+macro stacks on the west and east edges of the core, the power grid on the top metals and the
+signal routing on Metal2 to Metal5.
 
 ## Status
 
 The design is not signed off. The full-size design is routed, repaired by the hold ECO and
-finished to a GDS with seal ring and fill (run route-2), and the whole sign-off run on it
-(`signoff run signoff/stereo_chip.toml -j 8 --record`, commit 868423c) gives SIGNOFF FAIL. Every
-miss stands in `signoff/pending` with its figure and cause. Hold passes in every mode at every
-corner, and LVS passes. What is left is setup at the slow corner (the `host_ready` round trip and
-the SPI read's first stage), recovery from `rst_n` in the test modes, the scan chain order at two
-clock crossings, a few slew and capacitance pins, 36 registers of the rtl check, utilization at
-53.1%, and the kit deck's DRC markers given below. The changes committed after that run, listed
-under the open items, have not been run.
+finished to a GDS with seal ring and fill (run route-3, layout commit 170b3a5), and the whole
+sign-off run on it (`signoff run signoff/stereo_chip.toml -j 7 --record`, commit 3af341a) gives
+SIGNOFF OPEN (28 checks passed, slack open). Every miss stands in `signoff/pending` with its figure, cause and attempts. What is
+left is setup at the slow corner on two groups of paths, the SPI read's plane word (-0.088 ns,
+2 endpoints, func and bist) and the host transmitter's point registers in loc (-0.378 ns,
+18 endpoints), and the insertion delay of link_clk at the host output registers (3.660 ns against
+3.5 ns, an own check). Hold, the crossings, slews and capacitances, the clock pins, the rtl check,
+LVS, the kit's DRC deck with no waiver, the supplies and utilization pass.
 
 | Target (the specification's) | Measured | Run, commit |
 | --- | --- | --- |
-| Core clock 133 MHz (7.518 ns), slow corner, 5% OCV, every mode | slow corner, maximum RC: func and bist -1.462 ns (`host_ready` round trip, 27 endpoints), loc -0.754 ns (SPI read's plane word), shift met (setup), recovery -0.222 ns in shift and loc; typical (+0.961 ns worst) and fast (+2.153 ns worst) met | route-2, 868423c, sign-off |
-| Hold at every corner, 50 ps uncertainty | met in every mode: +0.115 ns slow, +0.140 ns typical, +0.096 ns fast | route-2, 868423c, sign-off |
-| Host port at 100 MHz, 4.5 ns budgets against the forwarded `host_clk` | outputs met; `host_ready` misses by 1.462 ns at the slow corner (open items) | route-2, 868423c, sign-off |
-| Throughput at most 5.32 core cycles per left peak | 5.125 | bench `test=throughput`, 868423c |
-| Full-rate workload with `link_hold` never asserted, nothing dropped | passes | bench `test=workload`, 868423c |
-| About 32,000 placed cells (planned size corrected to 100,000 in the specification) | 109,499 placed and 12 macros at `LANES` = 4 | route-2, 868423c, `make final-checks` |
-| Rectangular core at 52% utilization | 53.11% (miss), core 2420.64 x 1844.64 um, die 3144 x 2568 um (8,073,792 um2 against the 8,080,000 goal) | route-2, 868423c, `make final-checks` |
-| 72 pads on their sides, supply pads as specified | 24 west, 24 east, 14 north, 10 south | route-2, 868423c, `make final-checks` |
-| Eight scan chains within 1%, lockup latches at clock changes | 1,541 to 1,542 flops (0.06%), 7 lockup latches; a pattern through every chain of the final netlist | route-2, 868423c, `make final-checks` |
-| Launch-off-capture pattern (design review, finding 6) | 36,310 flop comparisons in 3 patterns on the final netlist, no mismatch | route-2, 868423c, `make final-checks` |
-| March C- on all twelve macros over the TAP, first failing address | the interface specification's procedure on the final netlist: all twelve pass, and a fault in each macro in turn is reported with its macro and first failing address; every bench run passes on the synthesized and final netlists | route-2, 868423c, `make bist-netlist` and sign-off gatesim |
-| 90% of RTL lines and branches covered | passes | sign-off coverage, 868423c, also in CI |
-| Insertion delay at most 3.5 ns (core_clk, link_clk) | core_clk 3.367 ns, link_clk 3.468 ns at the slow corner (placement estimate on the final database) | route-2, 868423c, `make final-checks` |
-| Routing on Metal1 to Metal5 | met: signal ports on the pad pins' Metal5 strips, no router marker, no short | route-2, 868423c, sign-off routing |
-| Static IR drop within 2% at 1.25 times full-rate power (1.6% at the workload's) | VDD 9.20 mV (0.77%), VSS 11.23 mV (0.94%) at 144.3 mW; 0.96% and 1.17% at 1.25 times that power | route-2, 868423c, sign-off ir |
-| Supply current density under 70% of the DC limit | worst 43.7% of the DC limit (VSS), in a cell's own Metal1 supply pin; grid wires at most 19.6% | route-2, 868423c, `make final-checks` |
-| DRC and LVS clean, GDS with seal ring and fill | LVS passes on the sealed and filled GDS. The kit's deck finds 531 markers: 530 NW.b1, where four macros' top edges lie 1.79 um from a row's NWell and sign-off's black-box view of the macro keeps its NWell strips without their taps, and one TM1.b notch between a moved pad strap and its own stripe. The density windows and the TopVia2 markers of eco-1 are gone. Sign-off leaves out 870 recommended Pad.fR markers inside the kit's pad cells | route-2, 868423c, sign-off drc and lvs |
+| Core clock 133 MHz (7.518 ns), slow corner, 5% OCV, every mode | slow corner, maximum RC: func and bist -0.088 ns (SPI read's plane word, 2 endpoints), loc -0.378 ns (host transmitter's point registers, 18 endpoints), shift +1.981 ns; typical (+1.797 ns worst) and fast (+2.658 ns worst) met | route-3, 3af341a, sign-off |
+| Hold at every corner, 50 ps uncertainty | met in every mode: +0.118 ns slow, +0.089 ns typical, +0.075 ns fast | route-3, 3af341a, sign-off |
+| Host port at 100 MHz, 4.5 ns budgets against the forwarded `host_clk` | met: `host_ready` +0.036 ns at the slow corner, output hold +0.68 ns at the fast corner | route-3, 3af341a, sign-off |
+| Throughput at most 5.32 core cycles per left peak | 5.125 | bench `test=throughput`, 3af341a |
+| Full-rate workload with `link_hold` never asserted, nothing dropped | passes | bench `test=workload`, 3af341a |
+| About 32,000 placed cells (planned size corrected to 100,000 in the specification) | 109,939 placed and 12 macros at `LANES` = 4 | route-3, 170b3a5, `make final-checks` |
+| Rectangular core at 52% utilization | 51.85%, core 2420.64 x 1844.64 um, die 3144 x 2568 um (8,073,792 um2 against the 8,080,000 goal) | route-3, 170b3a5, `make final-checks` |
+| 72 pads on their sides, supply pads as specified | 24 west, 24 east, 14 north, 10 south | route-3, 170b3a5, `make final-checks` |
+| Eight scan chains within 1%, lockup latches at clock changes | 1,542 to 1,543 flops (0.06%), 8 lockup latches, every chain ending on a `link_clk` flop; a pattern through every chain of the final netlist | route-3, 170b3a5, `make final-checks` |
+| Launch-off-capture pattern (design review, finding 6) | 36,276 flop comparisons in 3 patterns on the final netlist, no mismatch | route-3, 170b3a5, `make final-checks` |
+| March C- on all twelve macros over the TAP, first failing address | the interface specification's procedure on the final netlist: all twelve pass, and a fault in each macro in turn is reported with its macro and first failing address; every bench run passes on the synthesized and final netlists | route-3, 170b3a5, `make bist-netlist` and sign-off gatesim |
+| 90% of RTL lines and branches covered | passes | sign-off coverage, 3af341a, also in CI |
+| Insertion delay at most 3.5 ns (core_clk, link_clk) | core_clk 3.276 ns; link_clk 3.660 ns at 13 host output registers (miss), at the slow corner on the sign-off run's extraction | route-3, 170b3a5, `make final-checks` |
+| Routing on Metal1 to Metal5 | met: signal ports on the pad pins' Metal5 strips, no router marker, no short | route-3, 3af341a, sign-off routing |
+| Static IR drop within 2% at 1.25 times full-rate power (1.6% at the workload's) | VDD 7.41 mV (0.62%), VSS 8.92 mV (0.74%) at the workload's 120.5 mW; 0.77% and 0.93% at 1.25 times that power | route-3, 3af341a, sign-off ir |
+| Supply current density under 70% of the DC limit | worst 36.6% of the DC limit (VSS, a Metal1 wire), VDD 25.4% | route-3, 3af341a, `make final-checks` |
+| DRC and LVS clean, GDS with seal ring and fill | LVS passes on the sealed and filled GDS. The kit's deck finds no marker: the NW.b1 markers of route-2 are gone with the 4 um macro halo, and the TM1.b notch with the strap spacing. Sign-off leaves out 870 recommended Pad.fR markers inside the kit's pad cells | route-3, 3af341a, sign-off drc and lvs |
 
 The chip is one flat level, so no flat timing across a hierarchy applies. The runs are recorded
-in `runs/`, one table and a short record for each run that decided something; `runs/route-2.rst`
-holds this run's stages and sign-off lines, and `runs/correlation-eco-1.rst` the comparison of
-the flow's estimates with sign-off that set the flow's wire RC and margins. The timing figures rest
-on the macro's own slow, typical and fast Liberty views.
+in `runs/`, one table and a short record for each run that decided something; `runs/route-3.rst`
+holds this run's stages and sign-off lines, `runs/route-3-timing.rst` its timing and supply
+summary, and `runs/correlation-eco-1.rst` the comparison of the flow's estimates with sign-off that
+set the flow's wire RC and margins. The timing figures rest on the macro's own slow, typical and
+fast Liberty views.
 
 ## Open items and known weaknesses
 
-Committed after run route-2 and not run yet:
+Committed after run route-3 and not run through sign-off yet (a layout run from route-3's
+placement was in progress when this was written, and met setup and hold on the global routes):
 
-- `host_ready`: the ECO's hold repair, in one session of both corners, took host_ready's hold
-  from the fast corner's early clock arrival and put a 0.73 ns delay cell on its path. Repair now
-  leaves that hold to the one-corner analysis, setup is repaired before the output registers'
-  data nets are kept whole, and the output registers are clocked 1.5 ns after the link tree
-  (1.0 ns in route-2, 0.7 ns below the insertion limit). The 30 mA pad for `host_clk` was weighed
-  and not taken: its Liberty gives 3.51 ns into 5 pF at the slow corner against 3.38 ns for the
-  16 mA pad.
-- The SPI read takes three cycles, the address decoded one-hot in the first (the plane-word stage
-  missed by 0.754 ns), and its source register keeps its own encoding, which synthesis had recoded
-  as an 18-bit state machine (the 36 registers of the rtl check).
-- The clock tree is limited to buffers of drive 8 and 4: route-2's tree took `sg13g2_buf_16` for
-  all 2,655 of its buffers, 7% of the cell area, which puts utilization at 53.1%.
-- The macro halo is 4 um, so that the rows' NWell keeps off the macro edges (NW.b1).
-- The flow's wire RC is generated by `scripts/fit_layer_rc.tcl` from eco-1's routed database and
-  sign-off SPEF; its clock line differs from the one route-2 used (resistance 22% lower,
-  capacitance 10% higher).
+- The host output registers are clocked 1.2 ns after the link tree instead of 1.5 ns, which
+  should bring link_clk's insertion under 3.5 ns, and every net from the `host_ready` pad to them
+  is kept out of hold repair, which in route-3 put a 0.68 ns delay cell on a gate in front of
+  `host_data[2]`.
+- The ECO repairs setup once more, with 0.2 ns of margin, on its new global routes. In route-3 the
+  full reroute took the plane word from +0.28 ns to -0.088 ns, and the hold delay cells for the
+  late host output registers, on gates shared with the point registers, left those at -0.378 ns
+  in loc.
 
-Not worked yet:
+Known weaknesses:
 
-- Recovery from `rst_n` in shift and loc, through the test-mode bypass of the reset
-  synchronizers, misses the 7.518 ns bound of an asynchronous input by 0.22 ns at 6 calibration
-  registers.
-- The scan chain order of route-2 puts the link reset synchronizer's first stage before a lockup
-  latch and two core-domain flops at chain ends before the `host_data` pads, which the crossings
-  check lists.
-- Capacitance at 14 macro `A_DOUT` pins (77.4 fF against 64 fF at the slow corner), slew at 7
-  macro BIST inputs (0.705 ns against 0.595 ns) and at the link scan-enable retiming register's
-  clock pin (192.7 ps against 150 ps at the typical corner).
 - The hold ECO still routes every signal net again. An ECO that routes only the changed nets, in
   one incremental global route, stopped on a cut route (RSZ-0074), and the full route moved setup
   by up to 0.8 ns in route-2.

@@ -11,7 +11,7 @@ DRC is not run before detailed routing. From the clock tree on, slacks are with 
 and timed one corner a session.
 
 ``runs/signoff.csv`` is written by ``signoff run signoff/stereo_chip.toml --record`` and holds the
-main figures of the last recorded sign-off run (route-3), against which the next run's record check
+main figures of the last recorded sign-off run (route-4), against which the next run's record check
 compares.
 
 The flow's placement and global-route estimates are compared with sign-off on the eco-1 layout in
@@ -118,6 +118,16 @@ The flow's placement and global-route estimates are compared with sign-off on th
      - 0 kit-deck markers
      - `route-3`_
 
+   * - route-4
+     - ECO, routed again, sealed and filled GDS, whole sign-off (flow run r6, flow files of commit 7c28451)
+     - +0.132 (func, loc and bist, slow)
+     - 0
+     - -0.098 (shift, fast, 1 endpoint)
+     - 0 on every layer
+     - 109,864, 51.83% with macros
+     - 0 kit-deck markers
+     - `route-4`_
+
 .. _place-1: place-1.rst
 .. _place-2: place-2.rst
 .. _place-3: place-3.rst
@@ -127,4 +137,5 @@ The flow's placement and global-route estimates are compared with sign-off on th
 .. _grt-2: grt-2.rst
 .. _route-2: route-2.rst
 .. _route-3: route-3.rst
+.. _route-4: route-4.rst
 .. _correlation-eco-1: correlation-eco-1.rst

@@ -40,7 +40,7 @@ route:
 # hold repair on the routed wires, written back as the routed database
 # OpenROAD reads a script as it runs, so it runs from a copy.
 eco:
-	cp $(FLOW_DIR)/scripts/eco_hold.tcl $(FLOW_DIR)/scripts/host_port_nets.tcl \
+	cp $(FLOW_DIR)/scripts/eco_hold.tcl $(FLOW_DIR)/scripts/host_port_nets.tcl $(FLOW_DIR)/scripts/corner_parasitics.tcl \
 	  $(FLOW_DIR)/scripts/host_port_repair.tcl $(FLOW_WORK)/
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) ECO_HOLD_MARGIN=0.1 ECO_SETUP_MARGIN=0.2 RUN_LOG_NAME_STEM=5_4_eco \
 	  RUN_SCRIPT=$(FLOW_WORK)/eco_hold.tcl run

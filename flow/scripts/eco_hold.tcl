@@ -6,10 +6,11 @@ set ::clock_tree_built 1
 read_sdc $::env(REPAIR_SDC_FILE)
 
 source [file join [file dirname [info script]] host_port_nets.tcl]
+source [file join [file dirname [info script]] corner_parasitics.tcl]
 
 # parasitics of the routed wires, then the host port as in the route stage's
 # repairs, which reads the forwarded clock's arrival
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+corner_parasitics $::env(RESULTS_DIR)/5_4_eco_before
 source [file join [file dirname [info script]] host_port_repair.tcl]
 puts "Before the ECO:"
 report_worst_slack -max
@@ -27,10 +28,11 @@ remove_fillers
 
 # Slew, capacitance and fanout, with the library's fanout limit of 8 set
 # for the resizer, which does not take it from Liberty. The full reroute
-# below lengthens some nets, so slew and capacitance keep a fifth in hand
-# (route-2 left macro read pins at 77 fF against 64).
+# below lengthens some nets, so slew and capacitance keep 30% in hand
+# (route-2 left macro read pins at 77 fF against 64 with none, route-4 a
+# macro BIST address at 0.624 ns against 0.595 with a fifth).
 set_max_fanout 8 [current_design]
-set design_margins {-slew_margin 20 -cap_margin 20}
+set design_margins {-slew_margin 30 -cap_margin 30}
 repair_design -verbose {*}$design_margins
 
 # clock nets over the fanout limit
@@ -137,6 +139,37 @@ puts "On the new global routes:"
 report_worst_slack -min
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0.0 -verbose
 reroute_changed
+
+# chain heads
+# A scan input fed from its pad meets the whole core tree's insertion at
+# hold, with no clock path in common, and route-4 missed one by 0.098 ns at
+# the fast corner after this reroute. Shift leaves such a path over 20 ns of
+# setup, so delay cells are added until it keeps a quarter of a nanosecond.
+set head_margin 0.25
+set head_cells 0
+for { set round 1 } { $round <= 4 } { incr round } {
+  set short {}
+  foreach end [sta::find_timing_paths -path_delay min -from [all_inputs] -group_path_count 1000 \
+                 -endpoint_path_count 1 -slack_max $head_margin] {
+    set pin [$end pin]
+    if { [string match */SCD [get_full_name $pin]] } {
+      lappend short [get_full_name $pin]
+    }
+  }
+  if { $short == {} } {
+    break
+  }
+  foreach name [lsort -unique $short] {
+    set pin [get_pins $name]
+    set net [get_full_name [get_nets -of_objects $pin]]
+    incr head_cells
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net $net -load_pins $pin \
+      -buffer_name eco_chain_head_$head_cells -net_name eco_chain_head_$head_cells
+  }
+  reroute_changed
+}
+puts "ECO: $head_cells delay cells at chain heads fed from their pads"
+
 repair_design -verbose {*}$design_margins
 reroute_changed
 
@@ -170,6 +203,77 @@ for { set round 1 } { $round < 5 && [check_antennas] } { incr round } {
 }
 check_antennas
 
+# last round on the routed wires
+# The full route moves clock and data wires alike, and left a few hold misses
+# of up to 0.1 ns at macro and chain-head inputs in route-4 and route-5, and
+# slews 5% over. They are repaired on the extracted wires here, in the session
+# whose router already holds the design: a router started on the written
+# database reads turns at wire extensions back as diagonals (DRT-1010) and
+# finds hundreds of thousands of false markers.
+corner_parasitics $::env(RESULTS_DIR)/5_4_eco_routed
+set ::host_port_release 0
+source [file join [file dirname [info script]] host_port_nets.tcl]
+puts "On the routed wires:"
+report_worst_slack -max
+report_worst_slack -min
+
+set routed [dict create]
+foreach inst [$block getInsts] {
+  dict set routed [$inst getName] [[$inst getMaster] getName]
+}
+global_route -start_incremental
+repair_design -verbose -slew_margin 10 -cap_margin 10
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0.0 -verbose
+
+set locked {}
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $routed $name] && [dict get $routed $name] == [[$inst getMaster] getName] } {
+    if { [$inst getPlacementStatus] == "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+    continue
+  }
+  lappend touched $inst
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+set changed [dict create]
+foreach inst $touched {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net != "NULL" && ![$net isSpecial] } {
+      dict set changed [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $changed] {
+  set wire [$net getWire]
+  if { $wire != "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "ECO: [llength $touched] cells new or resized on the routed wires, [dict size $changed] nets routed again"
+global_route -end_incremental
+foreach net [$block getNets] {
+  if { [$net isDoNotTouch] } {
+    $net setDoNotTouch 0
+  }
+}
+if { [llength $touched] > 0 } {
+  detailed_route {*}$routing_arguments
+  for { set round 1 } { $round < 4 && [check_antennas] } { incr round } {
+    repair_antennas
+    detailed_route {*}$routing_arguments
+  }
+  check_antennas
+}
+
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
@@ -177,7 +281,7 @@ check_placement -verbose
 write_db $::env(RESULTS_DIR)/5_4_eco.odb
 
 # timing after the ECO
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+corner_parasitics $::env(RESULTS_DIR)/5_4_eco_after
 puts "After the ECO:"
 report_worst_slack -max
 report_worst_slack -min

@@ -30,9 +30,24 @@ sta::set_analysis_type_cmd on_chip_variation
 if { [info exists ::env(JUDGE_SPEF)] && $::env(JUDGE_SPEF) ne "" } {
   read_spef $::env(JUDGE_SPEF)
 } elseif { [info exists ::env(JUDGE_EXTRACT)] && $::env(JUDGE_EXTRACT) } {
-  # routed wires at the rules' nominal capacitance, without sign-off's
-  # scaling by corner
+  # Routed wires at the rules' nominal capacitance, scaled by corner as
+  # sign-off does it. Without a process corner the extraction gives pin
+  # capacitance only.
+  define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+  set nominal [file rootname $::env(JUDGE_ODB)]_$corner.spef
+  write_spef $nominal
+  set scale [dict get {slow 1.12 fast 0.88} $corner]
+  set handle [open $nominal]
+  set text [read $handle]
+  close $handle
+  if { ![regsub -line {^\*C_UNIT 1 (PF|FF)$} $text "*C_UNIT $scale \\1" text] } {
+    error "$nominal has no C_UNIT line to scale"
+  }
+  set handle [open $nominal w]
+  puts -nonewline $handle $text
+  close $handle
+  read_spef $nominal
 } else {
   source [file join [file dirname [info script]] layer_rc.tcl]
   estimate_parasitics -global_routing

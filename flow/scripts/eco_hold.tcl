@@ -210,6 +210,11 @@ check_antennas
 # whose router already holds the design: a router started on the written
 # database reads turns at wire extensions back as diagonals (DRT-1010) and
 # finds hundreds of thousands of false markers.
+write_db $::env(RESULTS_DIR)/5_4_eco_routed.odb
+# The antenna diodes left the estimator with changed nets, and the repairs
+# below refuse to start on that (EST-0104), so it estimates every net from
+# the global routes first and the extraction then replaces the estimates.
+estimate_parasitics -global_routing
 corner_parasitics $::env(RESULTS_DIR)/5_4_eco_routed
 set ::host_port_release 0
 source [file join [file dirname [info script]] host_port_nets.tcl]

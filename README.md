@@ -9,70 +9,75 @@ with twelve 256 x 32 SRAM macros, inside a 72-pad ring, with eight scan chains a
 BIST run over JTAG. The specification is in `doc/plan.rst`, the ports and registers in
 `doc/interface.rst`, and the review of the plan in `doc/design_review.rst`.
 
-![routed layout of run route-3](runs/route-3.png)
+![routed layout of run route-4](runs/route-4.png)
 
-The picture is the routed layout of run route-3 (layout commit 170b3a5): the pad ring, the two
-macro stacks on the west and east edges of the core, the power grid on the top metals and the
-signal routing on Metal2 to Metal5.
+The picture is the routed layout of run route-4 (flow files of commit 7c28451): the pad ring, the
+twelve SRAM macros, the power grid on the top metals and the signal routing on Metal2 to Metal5.
 
 ## Status
 
 The design is not signed off. The full-size design is routed, repaired by the hold ECO and
-finished to a GDS with seal ring and fill (run route-3, layout commit 170b3a5), and the whole
-sign-off run on it (`signoff run signoff/stereo_chip.toml -j 7 --record`, commit 3af341a) gives
-SIGNOFF OPEN (28 checks passed, slack open). Every miss stands in `signoff/pending` with its figure, cause and attempts. What is
-left is setup at the slow corner on two groups of paths, the SPI read's plane word (-0.088 ns,
-2 endpoints, func and bist) and the host transmitter's point registers in loc (-0.378 ns,
-18 endpoints), and the insertion delay of link_clk at the host output registers (3.660 ns against
-3.5 ns, an own check). Hold, the crossings, slews and capacitances, the clock pins, the rtl check,
-LVS, the kit's DRC deck with no waiver, the supplies and utilization pass.
+finished to a GDS with seal ring and fill (run route-4, flow files of commit 7c28451), and the
+whole sign-off run on it (`signoff run signoff/stereo_chip.toml -j 8 --record`) gives SIGNOFF
+FAIL with 27 checks passed and three items failed: hold in shift at one chain head fed from its
+pad (-0.098 ns at the fast corner), one macro BIST address pin's slew (0.624 ns against
+0.595 ns) and one register output's capacitance (301.4 fF against 300 fF). Each stands in
+`signoff/pending` with its cause. Setup is met in every mode and corner, and the insertion delay,
+the crossings, the rtl check, LVS, the kit's DRC deck with no waiver, the supplies and utilization
+pass.
 
 | Target (the specification's) | Measured | Run, commit |
 | --- | --- | --- |
-| Core clock 133 MHz (7.518 ns), slow corner, 5% OCV, every mode | slow corner, maximum RC: func and bist -0.088 ns (SPI read's plane word, 2 endpoints), loc -0.378 ns (host transmitter's point registers, 18 endpoints), shift +1.981 ns; typical (+1.797 ns worst) and fast (+2.658 ns worst) met | route-3, 3af341a, sign-off |
-| Hold at every corner, 50 ps uncertainty | met in every mode: +0.118 ns slow, +0.089 ns typical, +0.075 ns fast | route-3, 3af341a, sign-off |
-| Host port at 100 MHz, 4.5 ns budgets against the forwarded `host_clk` | met: `host_ready` +0.036 ns at the slow corner, output hold +0.68 ns at the fast corner | route-3, 3af341a, sign-off |
-| Throughput at most 5.32 core cycles per left peak | 5.125 | bench `test=throughput`, 3af341a |
-| Full-rate workload with `link_hold` never asserted, nothing dropped | passes | bench `test=workload`, 3af341a |
-| About 32,000 placed cells (planned size corrected to 100,000 in the specification) | 109,939 placed and 12 macros at `LANES` = 4 | route-3, 170b3a5, `make final-checks` |
-| Rectangular core at 52% utilization | 51.85%, core 2420.64 x 1844.64 um, die 3144 x 2568 um (8,073,792 um2 against the 8,080,000 goal) | route-3, 170b3a5, `make final-checks` |
-| 72 pads on their sides, supply pads as specified | 24 west, 24 east, 14 north, 10 south | route-3, 170b3a5, `make final-checks` |
-| Eight scan chains within 1%, lockup latches at clock changes | 1,542 to 1,543 flops (0.06%), 8 lockup latches, every chain ending on a `link_clk` flop; a pattern through every chain of the final netlist | route-3, 170b3a5, `make final-checks` |
-| Launch-off-capture pattern (design review, finding 6) | 36,276 flop comparisons in 3 patterns on the final netlist, no mismatch | route-3, 170b3a5, `make final-checks` |
-| March C- on all twelve macros over the TAP, first failing address | the interface specification's procedure on the final netlist: all twelve pass, and a fault in each macro in turn is reported with its macro and first failing address; every bench run passes on the synthesized and final netlists | route-3, 170b3a5, `make bist-netlist` and sign-off gatesim |
-| 90% of RTL lines and branches covered | passes | sign-off coverage, 3af341a, also in CI |
-| Insertion delay at most 3.5 ns (core_clk, link_clk) | core_clk 3.276 ns; link_clk 3.660 ns at 13 host output registers (miss), at the slow corner on the sign-off run's extraction | route-3, 170b3a5, `make final-checks` |
-| Routing on Metal1 to Metal5 | met: signal ports on the pad pins' Metal5 strips, no router marker, no short | route-3, 3af341a, sign-off routing |
-| Static IR drop within 2% at 1.25 times full-rate power (1.6% at the workload's) | VDD 7.41 mV (0.62%), VSS 8.92 mV (0.74%) at the workload's 120.5 mW; 0.77% and 0.93% at 1.25 times that power | route-3, 3af341a, sign-off ir |
-| Supply current density under 70% of the DC limit | worst 36.6% of the DC limit (VSS, a Metal1 wire), VDD 25.4% | route-3, 3af341a, `make final-checks` |
-| DRC and LVS clean, GDS with seal ring and fill | LVS passes on the sealed and filled GDS. The kit's deck finds no marker: the NW.b1 markers of route-2 are gone with the 4 um macro halo, and the TM1.b notch with the strap spacing. Sign-off leaves out 870 recommended Pad.fR markers inside the kit's pad cells | route-3, 3af341a, sign-off drc and lvs |
+| Core clock 133 MHz (7.518 ns), slow corner, 5% OCV, every mode | met: +0.132 ns worst at the slow corner (func, loc and bist), shift +2.047 ns; typical +1.921 ns and fast +2.749 ns worst | route-4, 7c28451, sign-off |
+| Hold at every corner, 50 ps uncertainty | func, loc and bist met (+0.141 ns slow, +0.112 ns typical, +0.094 ns fast); shift misses at one chain head, -0.037 ns slow, -0.081 ns typical, -0.098 ns fast | route-4, 7c28451, sign-off |
+| Host port at 100 MHz, 4.5 ns budgets against the forwarded `host_clk` | met: `host_ready` +0.240 ns at the slow corner, output hold +0.384 ns at the fast corner | route-4, 7c28451, sign-off |
+| Throughput at most 5.32 core cycles per left peak | 5.125 | bench `test=throughput`, route-4's sign-off |
+| Full-rate workload with `link_hold` never asserted, nothing dropped | passes | bench `test=workload`, route-4's sign-off |
+| About 32,000 placed cells (planned size corrected to 100,000 in the specification) | 109,864 placed and 12 macros at `LANES` = 4 | route-4, 7c28451, `make final-checks` |
+| Rectangular core at 52% utilization | 51.83%, core 2420.64 x 1844.64 um, die 3144 x 2568 um (8,073,792 um2 against the 8,080,000 goal) | route-4, 7c28451, `make final-checks` |
+| 72 pads on their sides, supply pads as specified | 24 west, 24 east, 14 north, 10 south | route-4, 7c28451, `make final-checks` |
+| Eight scan chains within 1%, lockup latches at clock changes | 1,542 to 1,543 flops (0.06%), 8 lockup latches, every chain ending on a `link_clk` flop; a pattern through every chain of the final netlist | route-4, 7c28451, `make final-checks` |
+| Launch-off-capture pattern (design review, finding 6) | 36,276 flop comparisons in 3 patterns on the final netlist, no mismatch | route-4, 7c28451, `make final-checks` |
+| March C- on all twelve macros over the TAP, first failing address | the interface specification's procedure on the final netlist: all twelve pass, and a fault in each macro in turn is reported with its macro and first failing address; every bench run passes on the synthesized and final netlists | route-4, 7c28451, `make bist-netlist` and sign-off gatesim |
+| 90% of RTL lines and branches covered | passes | sign-off coverage, route-4's run, also in CI |
+| Insertion delay at most 3.5 ns (core_clk, link_clk) | core_clk 3.274 ns, link_clk 3.348 ns, at the slow corner on the sign-off run's extraction | route-4, 7c28451, `make final-checks` |
+| Routing on Metal1 to Metal5 | met: signal ports on the pad pins' Metal5 strips, no router marker, no short | route-4, 7c28451, sign-off routing |
+| Static IR drop within 2% at 1.25 times full-rate power (1.6% at the workload's) | VDD 7.40 mV (0.62%), VSS 8.90 mV (0.74%) at the workload's 120.3 mW; 0.77% and 0.93% at 1.25 times that power | route-4, 7c28451, sign-off ir |
+| Supply current density under 70% of the DC limit | worst 36.6% of the DC limit (VSS, a Metal1 wire), VDD 25.8% | route-4, 7c28451, `make final-checks` |
+| DRC and LVS clean, GDS with seal ring and fill | LVS passes on the sealed and filled GDS, and the kit's deck finds no marker. Sign-off leaves out the recommended Pad.fR markers inside the kit's pad cells | route-4, 7c28451, sign-off drc and lvs |
 
 The chip is one flat level, so no flat timing across a hierarchy applies. The runs are recorded
-in `runs/`, one table and a short record for each run that decided something; `runs/route-3.rst`
-holds this run's stages and sign-off lines, `runs/route-3-timing.rst` its timing and supply
-summary, and `runs/correlation-eco-1.rst` the comparison of the flow's estimates with sign-off that
-set the flow's wire RC and margins. The timing figures rest on the macro's own slow, typical and
-fast Liberty views.
+in `runs/`, one table and a short record for each run that decided something; `runs/route-4.rst`
+holds the final layout's sign-off lines and diagnosis, `runs/route-4-timing.rst` its timing and
+supply summary, `runs/route-5.rst` the ECO run that followed it, and `runs/correlation-eco-1.rst`
+the comparison of the flow's estimates with sign-off that set the flow's wire RC and margins. The
+timing figures rest on the macro's own slow, typical and fast Liberty views.
 
 ## Open items and known weaknesses
 
-Committed after run route-3 and not run through sign-off yet (a layout run from route-3's
-placement was in progress when this was written, and met setup and hold on the global routes):
+Open, each in `signoff/pending`:
 
-- The host output registers are clocked 1.2 ns after the link tree instead of 1.5 ns, which
-  should bring link_clk's insertion under 3.5 ns, and every net from the `host_ready` pad to them
-  is kept out of hold repair, which in route-3 put a 0.68 ns delay cell on a gate in front of
-  `host_data[2]`.
-- The ECO repairs setup once more, with 0.2 ns of margin, on its new global routes. In route-3 the
-  full reroute took the plane word from +0.28 ns to -0.088 ns, and the hold delay cells for the
-  late host output registers, on gates shared with the point registers, left those at -0.378 ns
-  in loc.
+- Hold at the chain head fed from `link_data[2]` in shift, -0.098 ns at the fast corner. Its scan
+  input meets the whole core tree's insertion with no clock path in common, and the ECO that
+  built route-4 repaired hold on an extraction without wire capacitance.
+- Slew at `u_ring_left_odd`'s `A_BIST_ADDR[5]` (0.624 ns against 0.595 ns) and capacitance at
+  `u_grid_right_2`'s `rdata[4]` register (301.4 fF against 300 fF), both nets whose final routes
+  came out 25 to 30% above the global-route estimate.
+
+Committed after route-4 and not yet through a finished layout: the ECO extracts with a process
+corner at sign-off's scaling, keeps 0.25 ns of hold at pad-fed chain heads and 30% of slew and
+capacitance on its new global routes, and repairs once more on the extracted wires after the
+full route. Run route-5 met the chain heads and setup with the first three, and left hold misses
+of up to 0.076 ns at a grid macro's BIST data inputs; its last round stopped twice on the
+resizer's EST-0104 and now reports a refusal and goes on (`runs/route-5.rst`).
 
 Known weaknesses:
 
-- The hold ECO still routes every signal net again. An ECO that routes only the changed nets, in
-  one incremental global route, stopped on a cut route (RSZ-0074), and the full route moved setup
-  by up to 0.8 ns in route-2.
+- Every full route of the hold ECO moves clock and data wires alike and leaves a few new misses of
+  up to 0.1 ns. Repair on the written routed database cannot route its changes: OpenROAD's router
+  reads a turn at a wire extension back as a diagonal (DRT-1010), and with those nets routed
+  again it found 646,543 false markers (route-4's record). An earlier try with one incremental
+  global route stopped on a cut route (RSZ-0074).
 - The design is about three times the first size estimate. `LANES` is 4, the smallest value that
   keeps the throughput, and the specification's planned size is corrected to the measured one.
 - The mutation check catches 29 of 30 drawn mutants (one more is equivalent) and 17 of 20 in
@@ -94,12 +99,14 @@ Known weaknesses:
   check.
 - The clock gates' test input is tied to `test_mode`, so scan patterns do not test the gate
   enables, and the registers behind them load on every capture in `loc`.
-- Random launch-off-capture patterns change only 73 of the 652 link-domain flops.
+- Random launch-off-capture patterns change only 44 of the 652 link-domain flops (route-4).
 - The synthesis ties every flop without a reset to its own tie cell.
 - The IDCODE's manufacturer field is 0, which integration must replace with an assigned code.
 - The scan shift and launch-off-capture simulations have zero delay with both clocks in phase, so
   they cannot show whether a lockup latch is needed; that is left to the shift-mode timing.
 - The fill keeps 0.44 um from signal wires, and its coupling is not in the extracted parasitics.
+- Release 1.0 has not been made: `make signoff` from a clean checkout has not been run on the
+  commits after route-3.
 
 ## Hand-off views
 
@@ -146,7 +153,7 @@ Other targets:
 | `make synth`, `make floorplan`, `make place` | the flow up to each stage, work area `build/flow` |
 | `make place-image` | the placement picture |
 | `make cts`, `make grt`, `make route` | clock trees, global route, detailed route and filler cells |
-| `make eco` | the scripted hold ECO on the routed database (hold and slew repair on the extraction, every net routed again, a second repair on the new global routes) |
+| `make eco` | the scripted hold ECO on the routed database (hold and slew repair on the extraction at sign-off's corner scaling, every net routed again, repairs on the new global routes, and a last round on the extracted wires) |
 | `make pad-straps` | moves the north and south pad straps clear of the other supply on a routed database |
 | `make final`, `make gds-finish` | the final database and GDS, then the seal ring and fill (`6_final_sealed.gds`) |
 | `make layout` | every stage after placement, in order, and the hand-off views |
@@ -154,7 +161,7 @@ Other targets:
 | `make chain-orders`, `make timing-reports` | the chain orders as a hand-off file, and the timing, IR and current density reports of the sign-off run |
 | `make bist-netlist` | the memory BIST procedure of the interface specification on the final netlist |
 | `make layout-image` | the routed layout picture |
-| `make signoff` | rebuilds everything from the checkout, runs `signoff run` whole and then `make final-checks` |
+| `make signoff` | rebuilds everything from the checkout, runs `signoff run --record` whole and then `make final-checks` |
 | `make final-checks` | the own checks on the final layout and the sign-off run's files: floorplan and scan targets, insertion delay, reset X check, scan shift, launch-off-capture patterns, per-rail IR drop and supply current density |
 | `make loc-pattern` | launch-off-capture patterns through every chain of the placed netlist |
 | `make power-checks-bad`, `make gds-finish-bad`, `make loc-pattern-bad`, `make bist-netlist-bad`, `make handoff-readback-bad`, `make chain-orders-bad`, `make timing-reports-bad` | the own checks on spoiled inputs, each of which must fail |

@@ -52,7 +52,11 @@ Own checks on this layout: the floorplan check passes (utilization 51.83%, 109,8
 cells), insertion delay passes on the sign-off extraction (core_clk 3.274 ns, link_clk 3.348 ns
 at the slow corner), and the reset X check, the scan shift through every chain and the
 launch-off-capture patterns (36,276 flop comparisons) pass. IR drop is 0.62% on VDD and 0.74% on
-VSS, current density at most 36.6% of the DC limit, power 120.3 mW.
+VSS, current density at most 36.6% of the DC limit, power 120.3 mW. ``make bist-netlist`` passes
+on the final netlist (13 runs of 12 macros, each injected fault's macro and first failing address
+read back over the TAP), ``make handoff-readback`` reads the sign-off worst slack of every mode
+at the slow corner back from the hand-off views 0.0 ps apart, and ``make chain-orders`` passes.
+The timing and supply summary is in `route-4-timing.rst <route-4-timing.rst>`_.
 
 Diagnosis
 =========

@@ -133,7 +133,7 @@ power-checks-bad:
 
 # rebuilds everything from the checkout, runs sign-off whole, then the own checks
 signoff: layout
-	signoff run $(CONFIG) -j 8; echo $$? > build/signoff.status
+	signoff run $(CONFIG) -j 8 --record; echo $$? > build/signoff.status
 	$(MAKE) -k final-checks
 	exit $$(cat build/signoff.status)
 

@@ -209,13 +209,27 @@ check_antennas
 # slews 5% over. They are repaired on the extracted wires here, in the session
 # whose router already holds the design: a router started on the written
 # database reads turns at wire extensions back as diagonals (DRT-1010) and
-# finds hundreds of thousands of false markers.
-write_db $::env(RESULTS_DIR)/5_4_eco_routed.odb
-# The antenna diodes left the estimator with changed nets, and the repairs
-# below refuse to start on that (EST-0104), so it estimates every net from
-# the global routes first and the extraction then replaces the estimates.
-estimate_parasitics -global_routing
-corner_parasitics $::env(RESULTS_DIR)/5_4_eco_routed
+# finds hundreds of thousands of false markers. The resizer refuses to start
+# on nets changed since its last estimate (EST-0104, route-5), so the
+# extraction is written first, every net is estimated again, and the
+# extraction is read last. A repair that still refuses is reported and the
+# routed database goes on as it is.
+if { ![info exists ::corner_parasitics_defined] } {
+  define_process_corner -ext_model_index 0 X
+  set ::corner_parasitics_defined 1
+}
+foreach {corner factor} {slow 1.12 fast 0.88} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  adjust_rc -cc_factor $factor -gndc_factor $factor
+  write_spef $::env(RESULTS_DIR)/5_4_eco_routed_$corner.spef
+}
+set last_round_refusals {}
+if { [catch { estimate_parasitics -global_routing } message] } {
+  lappend last_round_refusals "estimate_parasitics: $message"
+}
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_routed_$corner.spef
+}
 set ::host_port_release 0
 source [file join [file dirname [info script]] host_port_nets.tcl]
 puts "On the routed wires:"
@@ -227,8 +241,15 @@ foreach inst [$block getInsts] {
   dict set routed [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
-repair_design -verbose -slew_margin 10 -cap_margin 10
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0.0 -verbose
+if { [catch { repair_design -verbose -slew_margin 10 -cap_margin 10 } message] } {
+  lappend last_round_refusals "repair_design: $message"
+}
+if { [catch { repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0.0 -verbose } message] } {
+  lappend last_round_refusals "repair_timing: $message"
+}
+foreach refusal $last_round_refusals {
+  puts "ECO: last round refused, $refusal"
+}
 
 set locked {}
 set touched {}

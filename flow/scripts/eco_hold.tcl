@@ -210,9 +210,10 @@ check_antennas
 # whose router already holds the design: a router started on the written
 # database reads turns at wire extensions back as diagonals (DRT-1010) and
 # finds hundreds of thousands of false markers. The resizer refuses to start
-# on nets changed since its last estimate (EST-0104, route-5), so the
-# extraction is written first, every net is estimated again, and the
-# extraction is read last. A repair that still refuses is reported and the
+# on nets changed since its last estimate (EST-0104, route-5, also after a
+# new estimate from the global routes), so the extraction is written first,
+# every net is estimated again from placement, and the extraction is read
+# last. A repair that still refuses is reported and the
 # routed database goes on as it is.
 if { ![info exists ::corner_parasitics_defined] } {
   define_process_corner -ext_model_index 0 X
@@ -224,7 +225,7 @@ foreach {corner factor} {slow 1.12 fast 0.88} {
   write_spef $::env(RESULTS_DIR)/5_4_eco_routed_$corner.spef
 }
 set last_round_refusals {}
-if { [catch { estimate_parasitics -global_routing } message] } {
+if { [catch { estimate_parasitics -placement } message] } {
   lappend last_round_refusals "estimate_parasitics: $message"
 }
 foreach corner {slow fast} {

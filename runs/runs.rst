@@ -128,6 +128,16 @@ The flow's placement and global-route estimates are compared with sign-off on th
      - 0 kit-deck markers
      - `route-4`_
 
+   * - route-5
+     - ECO on route-4's routed database, judged; no finished layout (flow run r7)
+     - +0.156 (func, slow, stage judge)
+     - 0
+     - -0.076 (func, slow, stage judge, 2 endpoints)
+     - 0 on every layer
+     - not finished
+     - not run
+     - `route-5`_
+
 .. _place-1: place-1.rst
 .. _place-2: place-2.rst
 .. _place-3: place-3.rst
@@ -138,4 +148,5 @@ The flow's placement and global-route estimates are compared with sign-off on th
 .. _route-2: route-2.rst
 .. _route-3: route-3.rst
 .. _route-4: route-4.rst
+.. _route-5: route-5.rst
 .. _correlation-eco-1: correlation-eco-1.rst

@@ -1,0 +1,75 @@
+=======
+route-5
+=======
+
+Flow run r7: the ECO of route-4 run again on route-4's routed database (``5_3_fillcell.odb``),
+with the changes of commit 16ae5b4 and those after it: extraction with a process corner at
+sign-off's scaling of 1.12 and 0.88, 0.25 ns of hold kept at chain heads fed from their pads,
+slew and capacitance kept 30% clear on the new global routes, and a last repair round on the
+extracted wires after the full route. It did not reach a finished layout, and no sign-off ran
+on it.
+
+First ECO, without the last round
+=================================
+
+With the wire capacitance in the extraction, the ECO's first look at the routed database was
+far milder than in route-4, and its first hold repair far smaller:
+
+.. code-block:: text
+
+   Before the ECO:  worst slack max -0.08  worst slack min -0.07     (route-4: -0.33)
+   [INFO RSZ-0046] Found 104 endpoints with hold violations.          (route-4: 718)
+   [INFO RSZ-0032] Inserted 39 hold buffers.                          (route-4: 385)
+   ECO: 5 delay cells at chain heads fed from their pads
+
+The stage judge on the routed result, with the sign-off constraints and sign-off's scaling of
+the extraction, one mode and corner a session:
+
+.. code-block:: text
+
+   JUDGE func slow    worst slack max 0.156   min -0.076   2 hold endpoints
+   JUDGE shift fast   worst slack max 3.694   min -0.039   5 hold endpoints
+
+Setup held. The chain heads were met. The hold misses moved to grid_right_2's BIST data inputs
+(``A_BIST_DIN[6]`` and ``[8]``, -0.076 ns at the slow corner) and grid_right_3's BIST address,
+which had at least 0.1 ns on the global routes: the full route moves the macro's clock wires and
+the data wires alike, so every full route leaves a few such misses somewhere. That is what the
+last round was for.
+
+Last round on the routed wires
+==============================
+
+The last round stopped three times before its first repair:
+
+.. code-block:: text
+
+   On the routed wires:
+   worst slack max -0.56
+   worst slack min -0.08
+   [ERROR EST-0104] inconsistent parasitics state
+   Error: eco_hold.tcl, 230 EST-0104
+
+The second time it had estimated every net from the global routes first, and the third time it
+had written the extraction before that estimate and read it after; it then reported the refusal
+and went on, so the ECO's result equals the first one's:
+
+.. code-block:: text
+
+   ECO: last round refused, repair_design: EST-0104
+   ECO: last round refused, repair_timing: EST-0104
+   ECO: 0 cells new or resized on the routed wires, 0 nets routed again
+
+The resizer refuses an incremental repair while it holds nets changed since its last estimate.
+Separate sessions on the database written before the last round (``5_4_eco_routed.odb``) ran
+the same repair with the nets kept, with the incremental global route started before or after
+the estimate, and with placement estimates, without the error, so the change that it holds
+comes from this session's routing; a separate session cannot route its changes (DRT-1010,
+route-4's record).
+
+What follows
+============
+
+Route-4 stays the best finished layout and the one that the open items and the integration
+notes describe. A fourth ECO run, with the estimate of the last round taken from placement
+instead of the global routes, was started at the end of this work; its outcome is not recorded
+here. No finished layout, GDS or sign-off run was made from route-5.

@@ -6,8 +6,8 @@ Flow run r7: the ECO of route-4 run again on route-4's routed database (``5_3_fi
 with the changes of commit 16ae5b4 and those after it: extraction with a process corner at
 sign-off's scaling of 1.12 and 0.88, 0.25 ns of hold kept at chain heads fed from their pads,
 slew and capacitance kept 30% clear on the new global routes, and a last repair round on the
-extracted wires after the full route. It did not reach a finished layout, and no sign-off ran
-on it.
+extracted wires after the full route. It did not reach a finished layout, and no sign-off ran on
+it.
 
 First ECO, without the last round
 =================================
@@ -69,7 +69,29 @@ route-4's record).
 What follows
 ============
 
-Route-4 stays the best finished layout and the one that the open items and the integration
-notes describe. A fourth ECO run, with the estimate of the last round taken from placement
-instead of the global routes, was started at the end of this work; its outcome is not recorded
-here. No finished layout, GDS or sign-off run was made from route-5.
+A fourth ECO run took the last round's estimate from placement instead of the global routes,
+and the round ran in the session that routed:
+
+.. code-block:: text
+
+   ECO: 109 cells new or resized on the routed wires, 216 nets routed again
+   [INFO RSZ-0046] Found 120 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 100 hold buffers.
+   [INFO DRT-0199]   Number of violations = 0.
+   After the ECO:  worst slack min 0.10
+
+The router took the changed nets incrementally, from 585 markers to none. The stage judge on its
+result, with the sign-off constraints and sign-off's scaling of the extraction:
+
+.. code-block:: text
+
+   JUDGE bist slow    worst slack max 0.162   min 0.111   0 violating endpoints
+   JUDGE loc slow     worst slack max 0.162   min 0.111   0 violating endpoints
+   JUDGE shift slow   worst slack max 2.033   min 0.111   0 violating endpoints
+   JUDGE loc fast     worst slack max 3.665   min 0.106   0 violating endpoints
+   JUDGE shift fast   worst slack max 3.665   min 0.106   0 violating endpoints
+
+The func judge sessions had not finished when this was written. This database was not taken
+through the final stage, the seal ring and fill, or sign-off, so route-4 stays the best finished
+layout and the one that the open items and the integration notes describe. The committed flow
+builds this ECO, so the next clean ``make signoff`` finishes it.

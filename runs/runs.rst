@@ -129,10 +129,10 @@ The flow's placement and global-route estimates are compared with sign-off on th
      - `route-4`_
 
    * - route-5
-     - ECO on route-4's routed database, judged; no finished layout (flow run r7)
-     - +0.156 (func, slow, stage judge)
+     - ECO on route-4's routed database, judged; no finished layout (flow run r7, fourth ECO)
+     - +0.162 (bist and loc, slow, stage judge)
      - 0
-     - -0.076 (func, slow, stage judge, 2 endpoints)
+     - +0.106 (shift and loc, fast, stage judge)
      - 0 on every layer
      - not finished
      - not run

@@ -68,8 +68,11 @@ Committed after route-4 and not yet through a finished layout: the ECO extracts 
 corner at sign-off's scaling, keeps 0.25 ns of hold at pad-fed chain heads and 30% of slew and
 capacitance on its new global routes, and repairs once more on the extracted wires after the
 full route. Run route-5 met the chain heads and setup with the first three, and left hold misses
-of up to 0.076 ns at a grid macro's BIST data inputs; its last round stopped three times on the
-resizer's EST-0104 and now reports a refusal and goes on (`runs/route-5.rst`).
+of up to 0.076 ns at a grid macro's BIST data inputs; its last round was refused three times by
+the resizer (EST-0104). With that round's estimate taken from placement, a fourth ECO run repaired
+120 hold endpoints on the routed wires and routed the changes in the same session, and the stage
+judge then found no setup or hold miss in bist, loc and shift at the slow and fast corners
+(hold +0.106 ns worst). That database has not been finished or signed off (`runs/route-5.rst`).
 
 Known weaknesses:
 

@@ -11,7 +11,7 @@ DRC is not run before detailed routing. From the clock tree on, slacks are with 
 and timed one corner a session.
 
 ``runs/signoff.csv`` is written by ``signoff run signoff/stereo_chip.toml --record`` and holds the
-main figures of the last recorded sign-off run (route-4), against which the next run's record check
+main figures of the last recorded sign-off run (route-4, with the slack figures renewed on route-5's finished layout), against which the next run's record check
 compares.
 
 The flow's placement and global-route estimates are compared with sign-off on the eco-1 layout in

@@ -8,11 +8,11 @@ stereo_chip,core_area_um2,4.46521e+06
 stereo_chip,die_area_um2,8.07379e+06
 stereo_chip,excepted_endpoints,135254
 stereo_chip,exceptions,27
-stereo_chip,hold_slack_ns,-0.098056
+stereo_chip,hold_slack_ns,0.10588
 stereo_chip,max_delays_ns,117.518
 stereo_chip,period_ns,7.518
 stereo_chip,power_mw,120.317
-stereo_chip,setup_slack_ns,0.132373
+stereo_chip,setup_slack_ns,0.162205
 stereo_chip,synth_cells,92172
 stereo_chip,timed_endpoints,162225
 stereo_chip,wire_length_um,5.74717e+06

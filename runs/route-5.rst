@@ -91,7 +91,63 @@ result, with the sign-off constraints and sign-off's scaling of the extraction:
    JUDGE loc fast     worst slack max 3.665   min 0.106   0 violating endpoints
    JUDGE shift fast   worst slack max 3.665   min 0.106   0 violating endpoints
 
-The func judge sessions had not finished when this was written. This database was not taken
-through the final stage, the seal ring and fill, or sign-off, so route-4 stays the best finished
-layout and the one that the open items and the integration notes describe. The committed flow
-builds this ECO, so the next clean ``make signoff`` finishes it.
+The func judge sessions stopped on a parasitics file that two judges wrote at once; the sign-off
+run below times func in their place.
+
+Finished layout
+===============
+
+The fourth ECO's database was then taken through the pad straps, the final stage, the seal ring
+and fill and the hand-off views (``make pad-straps final gds-finish handoff``), and sign-off ran on
+it with every check but the four that do not read the layout (design, bench, coverage and
+mutants) and drc, which ran on its own:
+
+.. code-block:: text
+
+   signoff run signoff/stereo_chip.toml --only lock,size,gatesim,equiv,rtl,structure,crossings,
+     placement,macros,grid,routing,antenna,power,ir,lvs,corners,parasitics,slack,clocks,
+     electrical,sdc,constrained,exceptions,goals -j 6
+   fail pending/slew/*/slow_1p08V_125C: nothing fails under the pending row ...: remove the row
+   fail pending/capacitance/*/slow_1p08V_125C: nothing fails under the pending row ...: remove the row
+   fail pending/hold/shift/*: nothing fails under the pending row ...: remove the row
+   PASS  lvs          23 of 23 items passed
+   error bench_cycles_per_left_peak: this run measured no figure bench_cycles_per_left_peak
+   figures: ... setup_slack_ns=0.1622 hold_slack_ns=0.10588 ...
+
+Every item of route-4's pending list is met, so the three rows were removed. The goals error
+comes from leaving the bench out of this run. Worst slack (ns, setup / hold) from the sign-off
+reports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Slow
+     - Typical
+     - Fast
+   * - func, bist
+     - +0.162 / +0.111
+     - +2.012 / +0.111
+     - +2.804 / +0.106
+   * - shift
+     - +2.033 / +0.111
+     - +3.389 / +0.111
+     - +3.665 / +0.106
+   * - loc
+     - +0.162 / +0.111
+     - +3.126 / +0.111
+     - +3.665 / +0.106
+
+The worst hold endpoint is a grid macro's data input (``u_grid_left_3``), held at the ECO's
+0.1 ns margin. ``make final-checks`` on this layout passes (utilization 51.79%, 109,810 cells,
+insertion core_clk 3.273 ns and link_clk 3.347 ns, IR 0.62% and 0.74%, 36,276
+launch-off-capture comparisons), ``make bist-netlist`` passes, and ``make handoff-readback``
+reads every mode's worst slack back 0.0 ps apart. The slack figures of ``runs/signoff.csv`` were
+renewed from this layout (``signoff run --only slack --record``).
+
+This layout is not exactly the one that ``make`` rebuilds. The clean build of the release run
+places every cell where route-4 did (all 101,673 instances of ``3_place.odb`` at the same place
+and on the same master), but after the clock tree 222 of 108,468 instances differ: the trim
+buffers of the clock-gate branches are removed in another order, with the same counts in every
+round. Routing and the ECO then start from slightly different wires. The release run records the
+clean build.

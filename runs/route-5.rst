@@ -147,7 +147,7 @@ renewed from this layout (``signoff run --only slack --record``).
 
 This layout is not exactly the one that ``make`` rebuilds. The clean build of the release run
 places every cell where route-4 did (all 101,673 instances of ``3_place.odb`` at the same place
-and on the same master), but after the clock tree 222 of 108,468 instances differ: the trim
-buffers of the clock-gate branches are removed in another order, with the same counts in every
-round. Routing and the ECO then start from slightly different wires. The release run records the
+and on the same master), but after the clock tree 222 of 108,468 instances differ: 198 trim
+buffers of the host output registers' branch stand in other places under the same names, with
+the same counts in every round, and a few hold cells follow them. Routing and the ECO then start from slightly different wires. The release run records the
 clean build.

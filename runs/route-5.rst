@@ -114,6 +114,13 @@ mutants) and drc, which ran on its own:
    error bench_cycles_per_left_peak: this run measured no figure bench_cycles_per_left_peak
    figures: ... setup_slack_ns=0.1622 hold_slack_ns=0.10588 ...
 
+The drc check, run alone on the same layout, passed:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 5059 s
+   note: not counted: 870 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, ...)
+
 Every item of route-4's pending list is met, so the three rows were removed. The goals error
 comes from leaving the bench out of this run. Worst slack (ns, setup / hold) from the sign-off
 reports:

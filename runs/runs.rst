@@ -11,8 +11,8 @@ DRC is not run before detailed routing. From the clock tree on, slacks are with 
 and timed one corner a session.
 
 ``runs/signoff.csv`` is written by ``signoff run signoff/stereo_chip.toml --record`` and holds the
-main figures of the last recorded sign-off run (route-4, with the slack figures renewed on route-5's finished layout), against which the next run's record check
-compares.
+main figures of the last recorded sign-off run (release-1.0), against which the next run's record
+check compares.
 
 The flow's placement and global-route estimates are compared with sign-off on the eco-1 layout in
 `correlation-eco-1`_, which set the wire RC and margins of the runs after it.
@@ -129,14 +129,24 @@ The flow's placement and global-route estimates are compared with sign-off on th
      - `route-4`_
 
    * - route-5
-     - ECO on route-4's routed database, judged; no finished layout (flow run r7, fourth ECO)
-     - +0.162 (bist and loc, slow, stage judge)
+     - ECO on route-4's routed database, finished, sign-off without the bench checks (flow run r7, fourth ECO)
+     - +0.162 (func, loc and bist, slow)
      - 0
-     - +0.106 (shift and loc, fast, stage judge)
+     - +0.106 (every mode, fast)
      - 0 on every layer
-     - not finished
-     - not run
+     - finished, 109,810, 51.79% with macros (partial sign-off)
+     - 0 kit-deck markers
      - `route-5`_
+
+   * - release-1.0
+     - clean ``make signoff`` of commit 383bc12, sealed and filled GDS, whole sign-off
+     - +0.241 (func, loc and bist, slow)
+     - 0
+     - +0.101 (shift, fast)
+     - 0 on every layer
+     - 109,764, 51.76% with macros
+     - 0 kit-deck markers
+     - `release-1.0`_
 
 .. _place-1: place-1.rst
 .. _place-2: place-2.rst
@@ -149,4 +159,5 @@ The flow's placement and global-route estimates are compared with sign-off on th
 .. _route-3: route-3.rst
 .. _route-4: route-4.rst
 .. _route-5: route-5.rst
+.. _release-1.0: release-1.0.rst
 .. _correlation-eco-1: correlation-eco-1.rst

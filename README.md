@@ -9,78 +9,69 @@ with twelve 256 x 32 SRAM macros, inside a 72-pad ring, with eight scan chains a
 BIST run over JTAG. The specification is in `doc/plan.rst`, the ports and registers in
 `doc/interface.rst`, and the review of the plan in `doc/design_review.rst`.
 
-![routed layout of run route-4](runs/route-4.png)
+![routed layout of run release-1.0](runs/release-1.0.png)
 
-The picture is the routed layout of run route-4 (flow files of commit 7c28451): the pad ring, the
-twelve SRAM macros, the power grid on the top metals and the signal routing on Metal2 to Metal5.
+The picture is the routed layout of run release-1.0 (the clean build of commit 383bc12): the pad
+ring, the twelve SRAM macros, the power grid on the top metals and the signal routing on Metal2 to
+Metal5.
 
 ## Status
 
-The design is not signed off. The full-size design is routed, repaired by the hold ECO and
-finished to a GDS with seal ring and fill (run route-4, flow files of commit 7c28451), and the
-whole sign-off run on it (`signoff run signoff/stereo_chip.toml -j 8 --record`) gives SIGNOFF
-FAIL with 27 checks passed and three items failed: hold in shift at one chain head fed from its
-pad (-0.098 ns at the fast corner), one macro BIST address pin's slew (0.624 ns against
-0.595 ns) and one register output's capacitance (301.4 fF against 300 fF). Each stands in
-`signoff/pending` with its cause. Setup is met in every mode and corner, and the insertion delay,
-the crossings, the rtl check, LVS, the kit's DRC deck with no waiver, the supplies and utilization
-pass.
+This is release 1.0 (`doc/release-1.0.rst`). The design is signed off. `make signoff` from a clean checkout with
+an empty `build/` (run release-1.0, layout from commit 383bc12) gives SIGNOFF PASS in the whole
+sign-off run (`signoff run signoff/stereo_chip.toml -j 8 --record`, 29 checks passed, the rest
+not applicable), in all four modes at the slow, typical and fast corners, and every own check of
+`make final-checks` passes. `signoff run signoff/stereo_chip.toml --release` on the same build
+also gives SIGNOFF PASS (30 passed, record included). Nothing stands in `signoff/pending`.
 
 | Target (the specification's) | Measured | Run, commit |
 | --- | --- | --- |
-| Core clock 133 MHz (7.518 ns), slow corner, 5% OCV, every mode | met: +0.132 ns worst at the slow corner (func, loc and bist), shift +2.047 ns; typical +1.921 ns and fast +2.749 ns worst | route-4, 7c28451, sign-off |
-| Hold at every corner, 50 ps uncertainty | func, loc and bist met (+0.141 ns slow, +0.112 ns typical, +0.094 ns fast); shift misses at one chain head, -0.037 ns slow, -0.081 ns typical, -0.098 ns fast | route-4, 7c28451, sign-off |
-| Host port at 100 MHz, 4.5 ns budgets against the forwarded `host_clk` | met: `host_ready` +0.240 ns at the slow corner, output hold +0.384 ns at the fast corner | route-4, 7c28451, sign-off |
-| Throughput at most 5.32 core cycles per left peak | 5.125 | bench `test=throughput`, route-4's sign-off |
-| Full-rate workload with `link_hold` never asserted, nothing dropped | passes | bench `test=workload`, route-4's sign-off |
-| About 32,000 placed cells (planned size corrected to 100,000 in the specification) | 109,864 placed and 12 macros at `LANES` = 4 | route-4, 7c28451, `make final-checks` |
-| Rectangular core at 52% utilization | 51.83%, core 2420.64 x 1844.64 um, die 3144 x 2568 um (8,073,792 um2 against the 8,080,000 goal) | route-4, 7c28451, `make final-checks` |
-| 72 pads on their sides, supply pads as specified | 24 west, 24 east, 14 north, 10 south | route-4, 7c28451, `make final-checks` |
-| Eight scan chains within 1%, lockup latches at clock changes | 1,542 to 1,543 flops (0.06%), 8 lockup latches, every chain ending on a `link_clk` flop; a pattern through every chain of the final netlist | route-4, 7c28451, `make final-checks` |
-| Launch-off-capture pattern (design review, finding 6) | 36,276 flop comparisons in 3 patterns on the final netlist, no mismatch | route-4, 7c28451, `make final-checks` |
-| March C- on all twelve macros over the TAP, first failing address | the interface specification's procedure on the final netlist: all twelve pass, and a fault in each macro in turn is reported with its macro and first failing address; every bench run passes on the synthesized and final netlists | route-4, 7c28451, `make bist-netlist` and sign-off gatesim |
-| 90% of RTL lines and branches covered | passes | sign-off coverage, route-4's run, also in CI |
-| Insertion delay at most 3.5 ns (core_clk, link_clk) | core_clk 3.274 ns, link_clk 3.348 ns, at the slow corner on the sign-off run's extraction | route-4, 7c28451, `make final-checks` |
-| Routing on Metal1 to Metal5 | met: signal ports on the pad pins' Metal5 strips, no router marker, no short | route-4, 7c28451, sign-off routing |
-| Static IR drop within 2% at 1.25 times full-rate power (1.6% at the workload's) | VDD 7.40 mV (0.62%), VSS 8.90 mV (0.74%) at the workload's 120.3 mW; 0.77% and 0.93% at 1.25 times that power | route-4, 7c28451, sign-off ir |
-| Supply current density under 70% of the DC limit | worst 36.6% of the DC limit (VSS, a Metal1 wire), VDD 25.8% | route-4, 7c28451, `make final-checks` |
-| DRC and LVS clean, GDS with seal ring and fill | LVS passes on the sealed and filled GDS, and the kit's deck finds no marker. Sign-off leaves out the recommended Pad.fR markers inside the kit's pad cells | route-4, 7c28451, sign-off drc and lvs |
+| Core clock 133 MHz (7.518 ns), slow corner, 5% OCV, every mode | met: +0.241 ns worst at the slow corner (func, loc and bist), shift +2.042 ns; typical +1.961 ns and fast +2.773 ns worst | release-1.0, 383bc12, sign-off |
+| Hold at every corner, 50 ps uncertainty | met in every mode: +0.138 ns slow, +0.136 ns typical, +0.101 ns fast (shift, the chain head fed from `link_data[2]`) | release-1.0, 383bc12, sign-off |
+| Host port at 100 MHz, 4.5 ns budgets against the forwarded `host_clk` | met: `host_ready` +0.304 ns at the slow corner, output hold +0.393 ns at the fast corner | release-1.0, 383bc12, sign-off |
+| Throughput at most 5.32 core cycles per left peak | 5.125 | bench `test=throughput`, release-1.0's sign-off |
+| Full-rate workload with `link_hold` never asserted, nothing dropped | passes | bench `test=workload`, release-1.0's sign-off |
+| About 32,000 placed cells (planned size corrected to 100,000 in the specification) | 109,764 placed and 12 macros at `LANES` = 4 | release-1.0, 383bc12, `make final-checks` |
+| Rectangular core at 52% utilization | 51.76%, core 2420.64 x 1844.64 um, die 3144 x 2568 um (8,073,792 um2 against the 8,080,000 goal) | release-1.0, 383bc12, `make final-checks` |
+| 72 pads on their sides, supply pads as specified | 24 west, 24 east, 14 north, 10 south | release-1.0, 383bc12, `make final-checks` |
+| Eight scan chains within 1%, lockup latches at clock changes | 1,542 to 1,543 flops (0.06%), 8 lockup latches, every chain ending on a `link_clk` flop; a pattern through every chain of the final netlist | release-1.0, 383bc12, `make final-checks` |
+| Launch-off-capture pattern (design review, finding 6) | 36,276 flop comparisons in 3 patterns on the final netlist, no mismatch | release-1.0, 383bc12, `make final-checks` |
+| March C- on all twelve macros over the TAP, first failing address | the interface specification's procedure on the final netlist: all twelve pass, and a fault in each macro in turn is reported with its macro and first failing address; every bench run passes on the synthesized and final netlists | release-1.0, 383bc12, `make bist-netlist` and sign-off gatesim |
+| 90% of RTL lines and branches covered | passes | sign-off coverage, release-1.0's run, also in CI |
+| Insertion delay at most 3.5 ns (core_clk, link_clk) | core_clk 3.347 ns, link_clk 3.340 ns at the slow corner on the sign-off run's extraction | release-1.0, 383bc12, `make final-checks` |
+| Routing on Metal1 to Metal5 | met: signal ports on the pad pins' Metal5 strips, no router marker, no short | release-1.0, 383bc12, sign-off routing |
+| Static IR drop within 2% at 1.25 times full-rate power (1.6% at the workload's) | VDD 7.40 mV (0.62%), VSS 8.91 mV (0.74%) at the workload's 120.3 mW; 0.77% and 0.93% at 1.25 times that power | release-1.0, 383bc12, sign-off ir |
+| Supply current density under 70% of the DC limit | worst 36.6% of the DC limit (VSS, a Metal1 wire), VDD 26.1% | release-1.0, 383bc12, `make final-checks` |
+| DRC and LVS clean, GDS with seal ring and fill | LVS passes on the sealed and filled GDS, and the kit's deck finds no marker. Sign-off leaves out the recommended Pad.fR markers inside the kit's pad cells | release-1.0, 383bc12, sign-off drc and lvs |
 
 The chip is one flat level, so no flat timing across a hierarchy applies. The runs are recorded
-in `runs/`, one table and a short record for each run that decided something; `runs/route-4.rst`
-holds the final layout's sign-off lines and diagnosis, `runs/route-4-timing.rst` its timing and
-supply summary, `runs/route-5.rst` the ECO run that followed it, and `runs/correlation-eco-1.rst`
-the comparison of the flow's estimates with sign-off that set the flow's wire RC and margins. The
-timing figures rest on the macro's own slow, typical and fast Liberty views.
+in `runs/`, one table and a short record for each run that decided something; `runs/release-1.0.rst`
+holds the release run's sign-off lines, `runs/release-1.0-timing.rst` its timing and supply
+summary, `runs/route-4.rst` and `runs/route-5.rst` the closure runs before it, and
+`runs/correlation-eco-1.rst` the comparison of the flow's estimates with sign-off that set the
+flow's wire RC and margins. The timing figures rest on the macro's own slow, typical and fast
+Liberty views. The release run's layout stages ran on commit 383bc12 and its sign-off on 5719c84,
+which differs only in the pending list and the recorded figures; no flow file has changed since.
 
 ## Open items and known weaknesses
 
-Open, each in `signoff/pending`:
-
-- Hold at the chain head fed from `link_data[2]` in shift, -0.098 ns at the fast corner. Its scan
-  input meets the whole core tree's insertion with no clock path in common, and the ECO that
-  built route-4 repaired hold on an extraction without wire capacitance.
-- Slew at `u_ring_left_odd`'s `A_BIST_ADDR[5]` (0.624 ns against 0.595 ns) and capacitance at
-  `u_grid_right_2`'s `rdata[4]` register (301.4 fF against 300 fF), both nets whose final routes
-  came out 25 to 30% above the global-route estimate.
-
-Committed after route-4 and not yet through a finished layout: the ECO extracts with a process
-corner at sign-off's scaling, keeps 0.25 ns of hold at pad-fed chain heads and 30% of slew and
-capacitance on its new global routes, and repairs once more on the extracted wires after the
-full route. Run route-5 met the chain heads and setup with the first three, and left hold misses
-of up to 0.076 ns at a grid macro's BIST data inputs; its last round was refused three times by
-the resizer (EST-0104). With that round's estimate taken from placement, a fourth ECO run repaired
-120 hold endpoints on the routed wires and routed the changes in the same session, and the stage
-judge then found no setup or hold miss in bist, loc and shift at the slow and fast corners
-(hold +0.106 ns worst). That database has not been finished or signed off (`runs/route-5.rst`).
+No sign-off item is open. The weaknesses below are what the checks do not cover or what a
+later build may change.
 
 Known weaknesses:
 
-- Every full route of the hold ECO moves clock and data wires alike and leaves a few new misses of
-  up to 0.1 ns. Repair on the written routed database cannot route its changes: OpenROAD's router
-  reads a turn at a wire extension back as a diagonal (DRT-1010), and with those nets routed
-  again it found 646,543 false markers (route-4's record). An earlier try with one incremental
-  global route stopped on a cut route (RSZ-0074).
+- Every full route of the hold ECO moves clock and data wires alike and leaves a few new hold
+  misses, which its last round repairs on the extracted wires and routes in the same session.
+  Repair on a routed database written by an earlier session cannot route its changes: OpenROAD's
+  router reads a turn at a wire extension back as a diagonal (DRT-1010), and with those nets
+  routed again it found 646,543 false markers (route-4's record). The resizer also refuses the
+  last round when its estimate comes from the global routes (EST-0104, route-5's record), so the
+  round estimates from placement; when it is refused, the ECO prints the refusal and goes on.
+- The clock tree step did not repeat route-4's exactly with the same flow files: the clean build
+  of the release run placed every cell as route-4 did, but put 198 of the host output registers'
+  trim buffers in other places, with the same counts in every round (route-5's record). The cause
+  has not been traced. The layout that `make` rebuilds can therefore differ in its wires and ECO
+  cells from one build to the next, and the figures above are those of one build.
 - The design is about three times the first size estimate. `LANES` is 4, the smallest value that
   keeps the throughput, and the specification's planned size is corrected to the measured one.
 - The mutation check catches 29 of 30 drawn mutants (one more is equivalent) and 17 of 20 in
@@ -108,8 +99,6 @@ Known weaknesses:
 - The scan shift and launch-off-capture simulations have zero delay with both clocks in phase, so
   they cannot show whether a lockup latch is needed; that is left to the shift-mode timing.
 - The fill keeps 0.44 um from signal wires, and its coupling is not in the extracted parasitics.
-- Release 1.0 has not been made: `make signoff` from a clean checkout has not been run on the
-  commits after route-3.
 
 ## Hand-off views
 

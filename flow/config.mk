@@ -101,7 +101,8 @@ export CTS_BUF_DISTANCE = 200
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_prepare.tcl
 export MACRO_CLOCK_LEAD = 0.5
 # The host output registers are clocked later than the rest of the link
-# tree by this delay, taken on placement estimates. Run route-3 had 1.5 ns,
+# tree by this delay, on a delay branch of their own whose length is set on
+# placement estimates. Run route-3 had 1.5 ns,
 # which put them at 3.48 to 3.66 ns on the sign-off extraction against the
 # insertion limit of 3.5 ns, with host_ready at +0.04 ns and the outputs'
 # hold at +0.68 ns at the fast corner.

@@ -3,8 +3,9 @@ FLOW_HOME ?= /opt/orfs/flow
 FLOW_WORK ?= $(abspath $(FLOW_DIR)/../build/flow)
 FLOW_CORES ?= 4
 # The stages after placement run on more threads, pinned, since a result
-# repeats exactly only at the same count.
-ROUTE_CORES ?= 8
+# repeats exactly only at the same count. Seven leave room for two builds
+# side by side on this machine's 15 cores.
+ROUTE_CORES ?= 7
 
 FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/stereo_chip/base
 PLACED_ODB = $(FLOW_RESULTS)/3_place.odb
@@ -15,7 +16,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   WORK_HOME=$(FLOW_WORK) \
   NUM_CORES=$(FLOW_CORES)
 
-.PHONY: synth floorplan place place-image cts grt route eco pad-straps final handoff layout-image flow-clean
+.PHONY: synth floorplan place place-image cts grt route eco pad-straps final handoff layout-image flow-clean stage-sha1
 
 synth:
 	$(ORFS) synth
@@ -70,3 +71,9 @@ layout-image:
 
 flow-clean:
 	$(ORFS) clean_all
+
+# sha1 of every stage's database, netlist and GDS, in stage order, for the
+# run record: two builds of one commit must list the same
+stage-sha1:
+	cd $(FLOW_RESULTS) && ls 1_2_yosys.v *.odb *.gds scan_chains.txt 2>/dev/null | sort | xargs sha1sum \
+	  | tee $(FLOW_WORK)/stage_sha1.txt

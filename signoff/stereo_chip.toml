@@ -66,7 +66,7 @@ reason = "a lockup latch at each change between core_clk and link_clk in a scan 
 [[timing.offset]]
 name = ["u_core/u_host_transmitter.host_data*", "u_core/u_host_transmitter.host_valid*", "u_core/u_host_transmitter.host_last*",
         "u_core/u_host_transmitter.valid_registered*"]
-reason = "the host output registers are clocked about 1.5 ns after the rest of the link tree, so that the host_ready round trip through the forwarded host_clk fits the 10 ns period while the outputs keep their setup and hold"
+reason = "the host output registers are clocked about 1.2 ns after the rest of the link tree, by a delay branch of their own, so that the host_ready round trip through the forwarded host_clk fits the 10 ns period while the outputs keep their setup and hold"
 
 [[timing.offset]]
 name = ["u_core/u_link_receiver.data_pad*", "u_core/u_link_receiver.valid_pad*", "u_core/u_link_receiver.first_pad*"]

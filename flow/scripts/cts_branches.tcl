@@ -391,15 +391,129 @@ foreach pattern {pad_*_host_data_* pad_*_host_valid pad_*_host_last} {
     }
   }
 }
-estimate_parasitics -placement
-set targets {}
-foreach register [lsort -unique $host_registers] {
-  set clock_pin [get_pins [$register getName]/CLK]
-  lappend targets [list [$register getName] [$register findITerm CLK] [list $clock_pin] \
-    [expr { [late_arrival $clock_pin] + $::env(HOST_REGISTER_DELAY) }]]
+
+# Object handles print as memory addresses, so the registers are ordered by
+# name; an order by handle changed from run to run and so did the branch.
+set host_names [lsort -unique [lmap register $host_registers { $register getName }]]
+if { [llength $host_names] == 0 } {
+  utl::error FLW 933 "No host output register found behind the host pads."
 }
-puts "Host port: [llength $targets] output registers"
-trim_clock_inputs "Host output registers" $targets
+estimate_parasitics -placement
+set host_clock_pins [lmap name $host_names { get_pins $name/CLK }]
+set host_target [expr { [average_arrival $host_clock_pins] + $::env(HOST_REGISTER_DELAY) }]
+
+# tap on the link tree
+# The branch starts from the leaf net that clocked most of these registers,
+# so it leaves the tree at the east end where the registers sit.
+set tap_count [dict create]
+foreach name $host_names {
+  dict incr tap_count [[[$block findInst $name] findITerm CLK] getNet]
+}
+set tap_net ""
+set tap_best 0
+foreach name $host_names {
+  set net [[[$block findInst $name] findITerm CLK] getNet]
+  if { [dict get $tap_count $net] > $tap_best } {
+    set tap_net $net
+    set tap_best [dict get $tap_count $net]
+  }
+}
+set tap_x 0
+set tap_y 0
+foreach iterm [$tap_net getITerms] {
+  if { [$iterm isOutputSignal] } {
+    lassign [inst_center [$iterm getInst]] tap_x tap_y
+  }
+}
+foreach name $host_names {
+  [[$block findInst $name] findITerm CLK] disconnect
+}
+
+# leaves and root
+# Registers are grouped by height, eight at most a leaf, each leaf at its
+# group's centre and the root at the centre of the leaves.
+set keyed {}
+foreach name $host_names {
+  lassign [inst_center [$block findInst $name]] x y
+  lappend keyed [list $y $x $name]
+}
+set keyed [lsort -integer -index 0 $keyed]
+set groups [expr { ([llength $keyed] + 7) / 8 }]
+set per_group [expr { double([llength $keyed]) / $groups }]
+set leaf_master [[ord::get_db] findMaster sg13g2_buf_4]
+set root_master [[ord::get_db] findMaster sg13g2_buf_8]
+set delay_master [[ord::get_db] findMaster sg13g2_buf_2]
+set leaves {}
+for { set group 0 } { $group < $groups } { incr group } {
+  set members [lrange $keyed [expr { round($group * $per_group) }] [expr { round(($group + 1) * $per_group) - 1 }]]
+  set x [expr { [tcl::mathop::+ {*}[lmap member $members { lindex $member 1 }]] / [llength $members] }]
+  set y [expr { [tcl::mathop::+ {*}[lmap member $members { lindex $member 0 }]] / [llength $members] }]
+  lappend leaves [list $x $y $members]
+}
+set root_x [expr { [tcl::mathop::+ {*}[lmap leaf $leaves { lindex $leaf 0 }]] / [llength $leaves] }]
+set root_y [expr { [tcl::mathop::+ {*}[lmap leaf $leaves { lindex $leaf 1 }]] / [llength $leaves] }]
+set root_net [branch_buffer host_register_clock_root $root_master $root_x $root_y $tap_net]
+set index 0
+foreach leaf $leaves {
+  lassign $leaf x y members
+  set net [branch_buffer host_register_clock_leaf_$index $leaf_master $x $y $root_net]
+  foreach member $members {
+    [[$block findInst [lindex $member 2]] findITerm CLK] connect $net
+  }
+  incr index
+}
+
+# delay line
+# Buffers in a column beside the root, two rows apart, as many as bring the
+# registers' mean late arrival to the target. The tap's own driver takes the
+# long wire to the first of them, so every buffer adds about the same step.
+# The count is measured on the branch without delay, then once more with the
+# first count in place.
+proc host_delay_line { count tap_net tap_y root_x root_y master } {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if { [string match host_register_clock_delay_* [$inst getName]] } {
+      set output [[$inst findITerm X] getNet]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+    }
+  }
+  set root_input [[$block findInst host_register_clock_root] findITerm A]
+  $root_input disconnect
+  set pitch [expr { ($tap_y >= $root_y ? 2 : -2) * [$master getHeight] }]
+  set net $tap_net
+  for { set stage 1 } { $stage <= $count } { incr stage } {
+    set y [expr { $root_y + ($count + 1 - $stage) * $pitch }]
+    set net [branch_buffer host_register_clock_delay_$stage $master $root_x $y $net]
+  }
+  $root_input connect $net
+}
+set host_delay_count 0
+set host_step 0.09
+set host_arrival 0.0
+for { set round 0 } { $round < 3 } { incr round } {
+  host_delay_line $host_delay_count $tap_net $tap_y $root_x $root_y $delay_master
+  detailed_placement
+  estimate_parasitics -placement
+  set arrival [average_arrival $host_clock_pins]
+  if { $round > 0 && $host_delay_count > 0 } {
+    set host_step [expr { max(0.02, ($arrival - $host_arrival) / $host_delay_count) }]
+  }
+  if { $round == 0 } {
+    set host_arrival $arrival
+  }
+  set count [expr { max(0, int(floor(($host_target - $host_arrival) / $host_step + 0.5))) }]
+  puts [format "Host output registers round %d: %d delay buffers, mean arrival %.3f ns, target %.3f ns, step %.3f ns" \
+    $round $host_delay_count $arrival $host_target $host_step]
+  if { $count == $host_delay_count || $round == 2 } {
+    break
+  }
+  set host_delay_count $count
+}
+set arrivals [lmap pin $host_clock_pins { late_arrival $pin }]
+puts [format "Host port: %d output registers on %d leaves, %d delay buffers, arrival %.3f to %.3f ns" \
+  [llength $host_names] [llength $leaves] $host_delay_count \
+  [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
 
 # registers that drive each macro's inputs
 # Only these set the macro's input hold. The read registers behind A_DOUT
@@ -450,7 +564,8 @@ trim_clock_inputs "Macro branch" $targets
 foreach net [$block getNets] {
   set name [$net getName]
   if { [string match host_clock_forward_* $name] || [string match macro_clock_* $name]
-    || [string match link_receiver_clock_* $name] || [string match clock_trim_* $name] } {
+    || [string match link_receiver_clock_* $name] || [string match clock_trim_* $name]
+    || [string match host_register_clock_* $name] } {
     $net setDoNotTouch 1
   }
 }

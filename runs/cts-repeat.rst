@@ -107,3 +107,20 @@ tree's spread and added the loop's rounding. The branch aims the group at the me
 
 Not yet known from these runs: the extracted arrival, host_ready setup and the outputs' hold on
 the routed layout, which the next release run gives.
+
+Synthesis
+=========
+
+Two clean builds of commit 4c4c851, in ``/var/cache/rel101`` and
+``/var/cache/release-1.0.1-second-build``, gave other sha1 from synthesis on
+(``1_2_yosys.v`` ``e166bd98...`` against ``84f16105...``, ``3_place.odb`` ``5988b914...`` against
+``c42420ff...``), though every instance had the same master, place and orientation after
+placement and after the clock tree (101,673 and 108,277 instances compared). The netlists differ
+only in the front end's ``src`` attributes, which hold each source's path relative to the flow's
+folder. Both builds were stopped in detailed routing.
+
+ORFS drops the attributes with ``SYNTH_REPEATABLE_BUILD = 1``. Synthesis and floorplan of that
+setting in ``/var/cache/t1`` and ``/var/cache/tt2222`` gave equal files (``1_2_yosys.v``
+``179bb6ad...``, ``2_floorplan.odb`` ``8d9296f7...``). Without the attributes the netlist is not
+the same as before: 92,207 lines naming a cell against 92,190, so the layout of the next release
+run is a new one.

@@ -2,6 +2,11 @@ SYNTH_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 
 # front end
 export SYNTH_HDL_FRONTEND = slang
+# The front end records each source's path, relative to the flow's folder,
+# in the netlist's attributes, so every database differed between checkouts
+# in two folders though the cells and places were the same. Synthesis drops
+# the attributes, so a build repeats in any folder.
+export SYNTH_REPEATABLE_BUILD = 1
 export SYNTH_CANONICALIZE_TCL = $(SYNTH_DIR)/canonicalize.tcl
 
 # mapping

@@ -18,15 +18,16 @@ foreach corner {slow fast} {
   report_checks -path_delay min -corner $corner -group_path_count 1 -format end
 }
 
-# Each repair is followed by an incremental global route of the nets that it
-# changed and legal placement of its new cells, as in the stage's own
-# repair, so that the next one reads routed estimates for every net. A
+# Each repair is followed by legal placement of its new cells and a new
+# global route, so that the next one reads routed estimates for every net. A
 # repair of slew right after the timing repair, without that step, stopped
-# on a net whose route had been cut (RSZ-0074).
+# on a net whose route had been cut (RSZ-0074). An incremental route after
+# the hold repair left ten nets short of a moved pin (EST-0026), among them
+# kept clock branches, and the next repair stopped on one (RSZ-0074 again),
+# so the whole design is routed again, which takes about half a minute.
 proc reroute_changed {} {
-  global_route -start_incremental
   detailed_placement
-  global_route -end_incremental
+  global_route -congestion_iterations 30
   estimate_parasitics -global_routing
 }
 set_placement_padding -global \

@@ -4,7 +4,7 @@ CONFIG := signoff/stereo_chip.toml
 
 .PHONY: all test bench mutants early check-floorplan ci signoff clean
 .PHONY: place-ci early-ci check-floorplan-ci check-floorplan-bad insertion-delay
-.PHONY: insertion-delay-bad exception-checks-bad window-turnover-bad cal-done-bad reset-xcheck reset-xcheck-bad scan-shift scan-shift-bad layout final-checks power-checks-bad gds-finish-bad loc-pattern loc-pattern-bad mutant-proofs
+.PHONY: insertion-delay-bad exception-checks-bad window-turnover-bad cal-done-bad reset-xcheck reset-xcheck-bad scan-shift scan-shift-bad layout final-checks power-checks-bad gds-finish-bad loc-pattern loc-pattern-bad loc-gate-pattern loc-gate-pattern-bad mutant-proofs
 .PHONY: pad-table pad-table-bad
 
 all: place-image
@@ -72,6 +72,16 @@ loc-pattern: place
 
 loc-pattern-bad: place
 	LOC_PATTERN_ODB=$(PLACED_ODB) SCAN_CHAINS_FILE=$(FLOW_RESULTS)/scan_chains.txt bash tests/cases/loc_pattern_no_or.sh
+
+# a gated calibration register holds at capture with its enable low and loads with it high
+LOC_GATE_ODB ?= $(FINAL_ODB)
+
+loc-gate-pattern:
+	LOC_GATE_PATTERN_ODB=$(LOC_GATE_ODB) SCAN_CHAINS_FILE=$(FLOW_RESULTS)/scan_chains.txt bash scripts/loc_gate_pattern.sh
+
+loc-gate-pattern-bad:
+	LOC_GATE_PATTERN_ODB=$(LOC_GATE_ODB) SCAN_CHAINS_FILE=$(FLOW_RESULTS)/scan_chains.txt bash tests/cases/loc_gate_pattern_test_mode.sh
+	LOC_GATE_PATTERN_ODB=$(LOC_GATE_ODB) SCAN_CHAINS_FILE=$(FLOW_RESULTS)/scan_chains.txt bash tests/cases/loc_gate_pattern_bad_input.sh
 
 # insertion delay from the clock pads, one corner a session, after the tree
 insertion-delay: cts

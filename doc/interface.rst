@@ -1031,6 +1031,46 @@ The chain orders and lengths are handed over with the layout. During scan the te
 * Unload: ``scan_en`` high after the capture pulse, within the 16 ns input budget before the first
   shift-out pulse, then shift at 25 MHz.
 
+All 77 clock gates are in the calibration registers. They gate the plane coefficients and the
+16-bit and wider settings of the shadow set, the working set, the grid access registers and the
+read path. The test input of each gate is the core domain's scan enable, which is the ``scan_en``
+pad ORed with its retiming register, or ``rst_n`` low. Scan enable is low at the launch and capture
+pulses, so each gated register then loads only where its gate's enable is high and holds its
+value otherwise, and scan tests the gate enables. A pattern generator must model the gates for
+this.
+
+.. list-table:: Registers behind the clock gates
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Condition
+     - Test input
+     - Gated registers
+   * - ``rst_n`` low
+     - high
+     - take their reset values
+   * - Shift, ``scan_en`` high
+     - high
+     - shift with their chains
+   * - Launch and capture, ``scan_en`` low
+     - low
+     - load where the gate's enable is high, hold elsewhere
+   * - Function, ``scan_en`` low
+     - low
+     - load where the gate's enable is high, hold elsewhere
+   * - Function, ``scan_en`` high
+     - high
+     - load on every ``core_clk`` edge
+
+This holds from release 1.1, a metal-only ECO of release 1.0.1. Releases 1.0 and 1.0.1 drive the
+test input from ``test_mode`` instead, so there every gated register loads at the launch and the
+capture pulse whatever its enable, and the gate enables are not tested.
+
+``scan_en`` must be low in function. While it is high, and for one ``core_clk`` cycle after it
+falls, every gated register loads on every edge. The shadow set takes the last SPI write word and
+the working set copies the shadow set without a commit. Every scan flop also takes its scan input
+in place of its function. The chip must then be reset and calibrated again.
+
 Memory BIST
 -----------
 

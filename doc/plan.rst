@@ -500,9 +500,17 @@ other, and a lockup latch sits at every change between ``core_clk`` and ``link_c
 takes its ``core_clk`` flops first and its ``link_clk`` flops last, because the ``host_data`` pads
 are timed on the clock forwarded from ``link_clk``, and no part of a chain ends on a synchronizer's
 first stage. The TAP and
-the two scan-enable retiming registers are not scanned. ``test_mode`` selects the scan pads,
-bypasses the reset synchronizers so that ``rst_n`` drives the asynchronous resets directly, and
-enables the test input of every clock gate.
+the two scan-enable retiming registers are not scanned. ``test_mode`` selects the scan pads and
+bypasses the reset synchronizers so that ``rst_n`` drives the asynchronous resets directly.
+
+The test input of every clock gate is high while the core domain's scan enable is high or the
+core domain is in reset. The gates are therefore open while the chains shift and during reset, and
+follow their own enables at the launch and capture pulses, so scan tests the gate enables. The RTL
+forms the core scan enable for the gates from the ``scan_en`` pad and the core retiming register,
+and the flow builds a separate OR of the same two nets for the scan-enable tree. This holds from
+release 1.1, a metal-only ECO of release 1.0.1 that drives the gates' test input from the core
+tree's OR. Releases 1.0 and 1.0.1 take the test input from ``test_mode``, so every gated register
+loads at every capture pulse.
 
 Scan enable
 -----------
@@ -515,7 +523,8 @@ The tester lowers ``scan_en`` one shift cycle before the last shift pulse, so th
 sees it high and the register output falls after that pulse.
 
 In ``loc`` the fall, from the retiming register through the OR and the tree to every scan-enable
-pin, is timed at 133 MHz to the launch edge. The pad's own paths, the rise and the register's
+pin, is timed at 133 MHz to the launch edge. The fall at the clock gates' test inputs is timed the
+same way, against each gate's clock pin. The pad's own paths, the rise and the register's
 input, are timed in ``shift`` against the 16 ns scan-pad budget. A false path from the ``scan_en``
 port, with its reason written beside it, keeps them out of ``loc``.
 
@@ -563,7 +572,8 @@ never launched and captured at speed. A pattern shifts in at 25 MHz on both cloc
 launch pulse at least one 133 MHz period after the last shift pulse, and the capture pulse one
 7.518 ns period after the launch. The tester then raises ``scan_en`` and shifts out. In ``loc`` the
 tester holds the functional inputs and masks the functional outputs (At-Speed Testing, section
-Detailed LOC Timing).
+Detailed LOC Timing). A register behind a clock gate loads at the launch and capture pulses only
+where its gate's enable is high.
 
 Memory BIST
 -----------

@@ -1,7 +1,7 @@
 module calibration_registers (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         test_mode,
+  input  logic         scan_enable,
 
   input  logic         reg_req,
   input  logic         reg_write,
@@ -94,12 +94,15 @@ module calibration_registers (
     return access_write && (reg_addr == address);
   endfunction
 
-  // gates held open in reset
+  // gates held open in shift and in reset
+  // scan enable opens them instead of test_mode, so that scan tests the gate
+  // enables and a gated register follows its enable at capture, as the review
+  // of release 1.0 found
   // a simulation that starts in reset sees no falling edge of rst_n, so a gated
   // register would otherwise take its reset value only on a later clock
   logic gates_open;
 
-  assign gates_open = test_mode || !rst_n;
+  assign gates_open = scan_enable || !rst_n;
 
   // shadow set
   // registers of 16 bits or more load on a gated clock instead of an enable mux

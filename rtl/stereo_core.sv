@@ -217,11 +217,14 @@ module stereo_core #(
   );
 
   // scan enable, one tree per pad clock, built and connected to the scan flops by the flow
+  logic core_scan_enable;
+
   (* keep *)
   scan_enable_retime u_scan_enable_core (
     .clk         (core_clk),
     .rst_n       (core_rst_n),
-    .scan_en_pad (scan_en)
+    .scan_en_pad (scan_en),
+    .scan_enable (core_scan_enable)
   );
 
   (* keep *)
@@ -535,7 +538,7 @@ module stereo_core #(
   calibration_registers u_calibration_registers (
     .clk              (core_clk),
     .rst_n            (core_rst_n),
-    .test_mode        (test_mode),
+    .scan_enable      (core_scan_enable),
     .reg_req          (reg_req),
     .reg_write        (reg_write),
     .reg_addr         (reg_addr),

@@ -8,6 +8,7 @@ module stereo_chip_tb;
   logic rst_n = 0;
   logic scan_en = 0;
   logic test_mode = 0;
+  bit scan_test = 0;
   logic [15:0] link_data = 0;
   logic link_valid = 0;
   logic link_first = 0;
@@ -59,6 +60,7 @@ module stereo_chip_tb;
     .link_clk(link_clk),
     .test_mode(test_mode),
     .scan_en(scan_en),
+    .scan_test(scan_test),
     .link_data(link_data),
     .link_valid(link_valid),
     .link_first(link_first),
@@ -72,6 +74,7 @@ module stereo_chip_tb;
   localparam int ADDR_CONTROL = 'h1100;
   localparam int ADDR_STATUS = 'h1101;
   localparam int ADDR_D = 'h1102;
+  localparam int ADDR_TOLERANCE = 'h1105;
   localparam int ADDR_CX = 'h1107;
   localparam int ADDR_CY = 'h1108;
   localparam int ADDR_IRQ_ENABLE = 'h110B;
@@ -612,6 +615,22 @@ module stereo_chip_tb;
     jtag_run();
     data_out = '0;
     for (int k = 0; k < length; k++) data_out[k] = jtag_tdo_bits[3 + k];
+  endtask
+
+  // test pins as a tester drives them, with the TAP in reset and SPI idle
+  task automatic scan_cycles(input bit shifting);
+    scan_test = 1;
+    jtag_trst_n = 0;
+    @(negedge core_clk);
+    test_mode = 1;
+    scan_en = shifting;
+    repeat (8) @(negedge core_clk);
+    scan_en = 0;
+    repeat (4) @(negedge core_clk);
+    test_mode = 0;
+    repeat (4) @(negedge core_clk);
+    jtag_trst_n = 1;
+    scan_test = 0;
   endtask
 
   task automatic check_idcode(input string when);
@@ -1798,6 +1817,14 @@ module stereo_chip_tb;
       jtag_shift_ir(IR_BYPASS);
       jtag_reset_by_tms();
       check_idcode("after five TMS ones");
+
+      // a gated register in test mode, its D the last word written
+      spi_write1(ADDR_TOLERANCE, 'h0000_1357);
+      spi_write1(ADDR_CX, 'h0000_2468);
+      scan_cycles(0);
+      expect_register(ADDR_TOLERANCE, 'h1357, "TOLERANCE after core_clk edges in test mode with scan_en low");
+      scan_cycles(1);
+      expect_register(ADDR_TOLERANCE, 'h2468, "TOLERANCE after core_clk edges in test mode with scan_en high");
       finish_run();
     end
   end

@@ -5,6 +5,7 @@ set -u
 cd "$(dirname "$0")/../.."
 root=$(pwd)
 build=$root/build/bench_exception_faults
+mkdir -p "$root/build"
 
 # fault, then the checks that it must fire, named by the end of their instance paths
 cases=(

@@ -17,9 +17,9 @@ MUTANTS = {
         (86, "assign loaded = !left_active", "assign loaded = !1'b0"),
     ]),
     "calibration_registers_103": ("rtl/calibration_registers.sv", "calibration_registers", [
-        (629, "read_selected <= 1'b0;", None),
-        (632, "read_selected <= read_decoded;", None),
-        (634, "end", "end\n\n  always_ff @(posedge clk) begin\n    read_selected <= read_decoded;\n  end"),
+        (632, "read_selected <= 1'b0;", None),
+        (635, "read_selected <= read_decoded;", None),
+        (637, "end", "end\n\n  always_ff @(posedge clk) begin\n    read_selected <= read_decoded;\n  end"),
     ]),
 }
 

@@ -28,7 +28,7 @@ module selected_reset #(
     reset_synchronizer core_reset_sync (.clk, .rst_n_in(rst_n), .test_mode(TEST_MODE), .rst_n_out(core_rst_n));
 
     calibration_registers gold (
-        .clk, .rst_n(core_rst_n), .test_mode(TEST_MODE), .reg_req, .reg_write, .reg_addr, .reg_wdata,
+        .clk, .rst_n(core_rst_n), .scan_enable(1'b0), .reg_req, .reg_write, .reg_addr, .reg_wdata,
         .commit_apply, .cal_grid_done, .cal_grid_refused, .cal_grid_rdata, .pipeline_idle, .frame_open,
         .bist_busy, .link_overflow, .framing_error, .drop_full, .drop_range, .left_peak, .point,
         .pipeline_clear, .cal_invalid, .reg_ack(), .reg_rdata(), .commit_pending(), .plane_a(), .plane_b(),
@@ -38,7 +38,7 @@ module selected_reset #(
     );
 
     calibration_registers_mutant gate (
-        .clk, .rst_n(core_rst_n), .test_mode(TEST_MODE), .reg_req, .reg_write, .reg_addr, .reg_wdata,
+        .clk, .rst_n(core_rst_n), .scan_enable(1'b0), .reg_req, .reg_write, .reg_addr, .reg_wdata,
         .commit_apply, .cal_grid_done, .cal_grid_refused, .cal_grid_rdata, .pipeline_idle, .frame_open,
         .bist_busy, .link_overflow, .framing_error, .drop_full, .drop_range, .left_peak, .point,
         .pipeline_clear, .cal_invalid, .reg_ack(), .reg_rdata(), .commit_pending(), .plane_a(), .plane_b(),

@@ -156,7 +156,8 @@ Other targets:
 | `make signoff` | rebuilds everything from the checkout, runs `signoff run --record` whole and then `make final-checks` |
 | `make final-checks` | the own checks on the final layout and the sign-off run's files: floorplan and scan targets, insertion delay, reset X check, scan shift, launch-off-capture patterns, per-rail IR drop and supply current density |
 | `make loc-pattern` | launch-off-capture patterns through every chain of the placed netlist |
-| `make power-checks-bad`, `make gds-finish-bad`, `make loc-pattern-bad`, `make bist-netlist-bad`, `make handoff-readback-bad`, `make chain-orders-bad`, `make timing-reports-bad` | the own checks on spoiled inputs, each of which must fail |
+| `make loc-gate-pattern` | launch-off-capture patterns on the final netlist (`LOC_GATE_ODB` names another), in which each register behind a clock gate must hold at capture with its gate's enable low and load with it high; it fails where the gates take their test input from `test_mode`, as in releases 1.0 and 1.0.1 |
+| `make power-checks-bad`, `make gds-finish-bad`, `make loc-pattern-bad`, `make loc-gate-pattern-bad`, `make bist-netlist-bad`, `make handoff-readback-bad`, `make chain-orders-bad`, `make timing-reports-bad` | the own checks on spoiled inputs, each of which must fail |
 | `make exception-checks-bad`, `make window-turnover-bad`, `make cal-done-bad` | the bench on injected faults, each of which its checks must catch |
 | `make insertion-delay` | the project's own insertion delay check after the clock tree, on the placement estimate; `make final-checks` runs it on the final database with the sign-off run's extraction, and `make insertion-delay-bad` must fail without that extraction |
 | `make mutant-proofs` | the equivalence proofs of the mutation check's survivors, each with a case that must fail (SymbiYosys, outside CI) |

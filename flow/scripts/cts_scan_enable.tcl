@@ -79,14 +79,16 @@ proc scan_enable_tree { prefix items levels } {
   return [scan_enable_buffer $prefix $levels $children]
 }
 
-# roots: gates fed by a retiming register
+# roots: the placement's OR gates fed by a retiming register
+# The RTL's own OR for the clock gates' test input hangs on the core
+# register too, and is no root.
 set roots {}
 foreach inst [$block getInsts] {
   if { ![string match *retime_reg* [$inst getName]] || [[$inst getMaster] findMTerm CLK] == "NULL" } {
     continue
   }
   foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
-    if { [$iterm isInputSignal] && [$iterm getInst] != $inst } {
+    if { [$iterm isInputSignal] && [string match *_scan_enable_or [[$iterm getInst] getName]] } {
       set gate [$iterm getInst]
       foreach output [$gate getITerms] {
         if { [$output isOutputSignal] } {

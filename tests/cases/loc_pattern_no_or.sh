@@ -24,7 +24,7 @@ foreach retime [\$block getInsts] {
   }
   set retimed [[\$retime findITerm Q] getNet]
   foreach load [\$retimed getITerms] {
-    if { ![\$load isInputSignal] || [\$load getInst] == \$retime } {
+    if { ![\$load isInputSignal] || ![string match *_scan_enable_or [[\$load getInst] getName]] } {
       continue
     }
     set gate [\$load getInst]

@@ -228,6 +228,53 @@ The window turnover case, in which a new window taken one cycle early lets the r
 next window's right peak, is also covered by a directed phase of ``test=displacement``, whose bad
 case (``make window-turnover-bad``) removes the wait and fails on the last point of every window.
 
+Clock gates' test input (release 1.1)
+=====================================
+
+The change that drives the clock gates' test input from the core domain's scan enable, with the
+reset term, in place of ``test_mode`` was read by a reviewer who had no part in it, with the
+requirements, this specification and the change alone. The cases worked were shift to capture and
+back in ``loc``, a reset in test mode in shift and in capture, function with ``scan_en`` held low,
+held high and toggling, the ``link_clk`` domain, memory BIST and SPI loading with ``scan_en`` at
+either level, the gate input's constraints in ``loc`` and ``shift``, and equivalence with release
+1.0 in function. Cases 1, 2, 3 and 7 were simulated at RTL and on a gate-level model of the kit's
+clock gate and scan flop, and the others were read. The hardware held in each of them, and three
+faults were found around it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 10 26 18
+
+   * - Failing case
+     - Severity
+     - Outcome
+     - Covered by
+   * - Scan enable high in function. Every gated register is a scan flop, so with ``scan_en`` high
+       it takes its scan input, but the interface specification said that it loads the last SPI
+       write word, and the bench expected that word after nine edges with ``scan_en`` high. That
+       holds only at RTL, which has no scan path, and would fail on any netlist whose scan enable
+       is not held low.
+     - medium
+     - The interface specification and the integration notes say that every scan flop takes its
+       scan input. The bench expects the SPI word only when the chip's ``scan_en`` input was seen
+       high, and the held value where a netlist run holds it low.
+     - ``test=spi_jtag`` on RTL and in sign-off gatesim
+   * - The link domain's retiming instance left its new scan-enable output unconnected, which
+       lint reports as a missing pin.
+     - low
+     - The output is connected to nothing on purpose, since the link domain has no clock gate.
+     - Verilator lint
+   * - The clock tree hook took every load of a retiming register as a scan-enable root, so the
+       RTL's own OR would have stopped the tree stage of a full rebuild of the new RTL.
+     - low
+     - The hook takes only the flow's gates named ``*_scan_enable_or``.
+     - not exercised: the layout of release 1.1 is the metal-only ECO, which runs no tree stage
+
+The reviewer also noted that the gate input's path from the core retiming register is an ordinary
+``core_clk`` path in ``loc`` and ``shift``, timed at each gate's clock pin with no exception, and
+that on the ECO's layout it runs through cells built while that input came from ``test_mode``.
+Sign-off's ``loc`` timing of the ECO's layout covers it.
+
 Results on the layout
 =====================
 

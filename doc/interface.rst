@@ -1060,16 +1060,18 @@ this.
      - load where the gate's enable is high, hold elsewhere
    * - Function, ``scan_en`` high
      - high
-     - load on every ``core_clk`` edge
+     - take their scan input on every ``core_clk`` edge, as every scan flop does
 
 This holds from release 1.1, a metal-only ECO of release 1.0.1. Releases 1.0 and 1.0.1 drive the
 test input from ``test_mode`` instead, so there every gated register loads at the launch and the
 capture pulse whatever its enable, and the gate enables are not tested.
 
-``scan_en`` must be low in function. While it is high, and for one ``core_clk`` cycle after it
-falls, every gated register loads on every edge. The shadow set takes the last SPI write word and
-the working set copies the shadow set without a commit. Every scan flop also takes its scan input
-in place of its function. The chip must then be reset and calibrated again.
+``scan_en`` must be low in function. While it is high, every scan flop, gated or not, takes its
+scan input on every ``core_clk`` edge in place of its function, and the gates stay open for one
+``core_clk`` cycle after the pad falls. The calibration is then lost, and the chip must be reset
+and calibrated again. The RTL has no scan path, so in an RTL simulation a gated register instead
+takes its functional input (the last SPI write word for the shadow set) while its gate is held
+open.
 
 Memory BIST
 -----------

@@ -231,7 +231,8 @@ module stereo_core #(
   scan_enable_retime u_scan_enable_link (
     .clk         (link_clk),
     .rst_n       (link_rst_n),
-    .scan_en_pad (scan_en)
+    .scan_en_pad (scan_en),
+    .scan_enable ()
   );
 
   // link input

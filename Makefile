@@ -4,7 +4,7 @@ CONFIG := signoff/stereo_chip.toml
 
 .PHONY: all test bench mutants early check-floorplan ci signoff clean
 .PHONY: place-ci early-ci check-floorplan-ci check-floorplan-bad insertion-delay
-.PHONY: insertion-delay-bad exception-checks-bad window-turnover-bad cal-done-bad reset-xcheck reset-xcheck-bad scan-shift scan-shift-bad layout final-checks power-checks-bad gds-finish-bad loc-pattern loc-pattern-bad loc-gate-pattern loc-gate-pattern-bad mutant-proofs
+.PHONY: insertion-delay-bad exception-checks-bad window-turnover-bad cal-done-bad reset-xcheck reset-xcheck-bad scan-shift scan-shift-bad layout final-checks power-checks-bad gds-finish-bad loc-pattern loc-pattern-bad loc-gate-pattern loc-gate-pattern-bad loc-gate-pattern-start mutant-proofs
 .PHONY: pad-table pad-table-bad
 
 all: place-image
@@ -83,6 +83,10 @@ loc-gate-pattern-bad:
 	LOC_GATE_PATTERN_ODB=$(LOC_GATE_ODB) SCAN_CHAINS_FILE=$(FLOW_RESULTS)/scan_chains.txt bash tests/cases/loc_gate_pattern_test_mode.sh
 	LOC_GATE_PATTERN_ODB=$(LOC_GATE_ODB) SCAN_CHAINS_FILE=$(FLOW_RESULTS)/scan_chains.txt bash tests/cases/loc_gate_pattern_bad_input.sh
 
+# the same check must fail on the ECO's start layout
+loc-gate-pattern-start:
+	bash tests/cases/loc_gate_pattern_start_layout.sh $(START_ODB) $(START_RESULTS)/scan_chains.txt
+
 # insertion delay from the clock pads, one corner a session, after the tree
 insertion-delay: cts
 	INSERTION_ODB=$(FLOW_RESULTS)/4_cts.odb $(OPENROAD_BATCH) scripts/insertion_delay.tcl
@@ -96,8 +100,11 @@ check-floorplan-ci: check-floorplan check-floorplan-bad
 ci: test place-ci early-ci check-floorplan-ci
 
 # the layout from the placement: trees, routes, hold ECO, final database and GDS
-layout: place
-	$(MAKE) cts grt route eco pad-straps final gds-finish handoff
+# This checkout's RTL is synthesized for the equivalence check, and its
+# layout is the metal-only ECO on release 1.0.1's, built from that release's
+# commit (flow/eco.mk).
+layout: synth
+	$(MAKE) metal-eco gds-finish handoff
 
 FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
 FINAL_NETLIST = $(FLOW_RESULTS)/6_final.v
@@ -115,6 +122,9 @@ final-checks:
 	LOC_PATTERN_ODB=$(FINAL_ODB) SCAN_CHAINS_FILE=$(FLOW_RESULTS)/scan_chains.txt bash scripts/loc_pattern.sh
 	python3 scripts/ir_per_rail.py $(SIGNOFF_OUT)
 	python3 scripts/current_density.py $(SIGNOFF_OUT)
+	$(MAKE) loc-gate-pattern
+	$(MAKE) loc-gate-pattern-start
+	$(MAKE) eco-xor
 
 # the final insertion check must fail without the sign-off extraction
 insertion-delay-bad:

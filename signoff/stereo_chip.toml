@@ -7,6 +7,12 @@ synth = "build/flow/results/ihp-sg13g2/stereo_chip/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/stereo_chip/base/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/stereo_chip/base/6_final_sealed.gds"
 
+# release 1.1 is a metal-only ECO on the layout of release 1.0.1, which make
+# builds from that release's commit
+[frozen]
+start = "build/start/build/flow/results/ihp-sg13g2/stereo_chip/base/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "base_layers"]
+
 # own model: the kit's needs a define, and the bench injects macro faults through it
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
@@ -52,9 +58,9 @@ reason = "The specification's 5 pF board load lies above the output pads' own Li
 
 # scan, added at placement
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0, "core_clk_scan_enable_or/A" = 0, "core_clk_scan_enable_or/B" = 0, "link_clk_scan_enable_or/A" = 0, "link_clk_scan_enable_or/B" = 0 }
+hold = { scan_en = 0, test_mode = 0, "sg13g2_slgcp_1/SCE" = 0, "core_clk_scan_enable_or/A" = 0, "core_clk_scan_enable_or/B" = 0, "link_clk_scan_enable_or/A" = 0, "link_clk_scan_enable_or/B" = 0 }
 stage = "layout"
-reason = "scan flops, chain stitching, lockup latches and the scan-enable gates are added after synthesis; test_mode low selects the functional pads and the clock gates' own enables, and scan enable (the pad ORed with its retiming register) is low in function"
+reason = "scan flops, chain stitching, lockup latches and the scan-enable gates are added after synthesis; test_mode low selects the functional pads and the clock gates' own enables, and scan enable (the pad ORed with its retiming register) is low in function. The clock gates' test pins are held low too: in function their input is the reset term, which acts only while the asynchronous resets hold the gated registers, and the comparison would otherwise take the core retiming register, which feeds that input in the RTL, in any state. make final-checks tests the test input by the launch-off-capture gate simulation"
 
 # lockup latches
 [[allow]]

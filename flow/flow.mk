@@ -74,6 +74,10 @@ flow-clean:
 
 # sha1 of every stage's database, netlist and GDS, in stage order, for the
 # run record: two builds of one commit must list the same
+# The flow's own GDS writer stamps the write time into the headers, so the
+# GDS files are hashed with those dates zeroed.
 stage-sha1:
-	cd $(FLOW_RESULTS) && ls 1_2_yosys.v *.odb *.gds scan_chains.txt 2>/dev/null | sort | xargs sha1sum \
-	  | tee $(FLOW_WORK)/stage_sha1.txt
+	cd $(FLOW_RESULTS) && ls 1_2_yosys.v *.odb scan_chains.txt 2>/dev/null | sort | xargs sha1sum \
+	  > $(FLOW_WORK)/stage_sha1.txt
+	cd $(FLOW_RESULTS) && python3 $(FLOW_DIR)/../scripts/gds_sha1.py $$(ls *.gds | sort) >> $(FLOW_WORK)/stage_sha1.txt
+	cat $(FLOW_WORK)/stage_sha1.txt

@@ -245,6 +245,17 @@ global_route -start_incremental
 if { [catch { repair_design -verbose -slew_margin 10 -cap_margin 10 } message] } {
   lappend last_round_refusals "repair_design: $message"
 }
+
+# setup on the extracted wires
+# The global routes read some core paths 0.5 ns better than the extraction.
+# Run repeat-1 kept a sg13g2_buf_1 on 200 fF of the column tracker's bin
+# select and missed setup by 0.049 ns at sign-off. Sizing and pin swaps
+# only, so that the reroute below stays small, and ahead of the hold repair,
+# which keeps the setup slack that it finds.
+if { [catch { repair_timing -setup -setup_margin 0.0 -hold_margin $::env(ECO_HOLD_MARGIN) \
+                -skip_buffering -skip_buffer_removal -skip_gate_cloning -verbose } message] } {
+  lappend last_round_refusals "repair_timing -setup: $message"
+}
 if { [catch { repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0.0 -verbose } message] } {
   lappend last_round_refusals "repair_timing: $message"
 }

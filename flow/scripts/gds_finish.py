@@ -198,7 +198,9 @@ for name, number, distance, target, smallest, passes in metals if with_fill else
 staging.delete()
 placeholder.delete()
 
+# no write time in the library and cell headers, so that a rebuild gives the same file
 options = pya.SaveLayoutOptions()
 options.write_context_info = False
+options.gds2_write_timestamps = False
 layout.write(output_gds, options)
 report(f"wrote {output_gds}")

@@ -5,6 +5,8 @@ import pya
 
 # -rd fill=0 adds the seal ring alone
 with_fill = globals().get("fill", "1") != "0"
+# -rd keepout=FILE lists the critical wires that the metal fill keeps further from
+keepout_file = globals().get("keepout", "")
 started = time.time()
 
 
@@ -147,6 +149,37 @@ metals = [
 ]
 staging = layout.create_cell("stereo_chip_fill_staging")
 placeholder = layout.create_cell("stereo_chip_fill_placeholder")
+# critical wires
+# Fill at the normal spacing added 11% to the wire capacitance in run
+# repeat-1, so it keeps 2 um from the wires of clock nets and setup-critical
+# nets on their own layer and 1 um from them on the layers above and below.
+critical = {}
+if keepout_file:
+    boxes = {}
+    with open(keepout_file) as stream:
+        for line_number, line in enumerate(stream, 1):
+            fields = line.split()
+            if len(fields) != 5 or not all(field.lstrip("-").isdigit() for field in fields):
+                raise SystemExit(f"gds_finish: {keepout_file}:{line_number}: cannot read {line.strip()!r}")
+            number, left, bottom, right, top_edge = (int(field) for field in fields)
+            boxes.setdefault(number, []).append(pya.Box(left, bottom, right, top_edge))
+    if not boxes:
+        raise SystemExit(f"gds_finish: {keepout_file} lists no wire")
+    critical = {number: pya.Region(items).merged() for number, items in boxes.items()}
+    report(f"keep-out: {sum(len(items) for items in boxes.values())} critical wire shapes")
+metal_order = [8, 10, 30, 50, 67, 126, 134]
+
+
+def critical_keepout(number, window):
+    region = pya.Region()
+    index = metal_order.index(number)
+    for other, distance in ((number, 2.0), (metal_order[index - 1] if index > 0 else None, 1.0),
+                            (metal_order[index + 1] if index + 1 < len(metal_order) else None, 1.0)):
+        if other in critical:
+            region += (critical[other] & pya.Region(window)).sized(um(distance))
+    return region
+
+
 die_area = die.area() * dbu * dbu
 for name, number, distance, target, smallest, passes in metals if with_fill else []:
     shapes_by_size = {}
@@ -159,7 +192,7 @@ for name, number, distance, target, smallest, passes in metals if with_fill else
         inside = (existing & pya.Region(tile)).merged().area() * dbu * dbu
         existing_area += inside
         keepout = (existing + shapes(number, 2, window)).sized(um(distance))
-        keepout += shapes(number, 23, window) + shapes(160, 0, window) + blocked
+        keepout += shapes(number, 23, window) + shapes(160, 0, window) + blocked + critical_keepout(number, tile.enlarged(um(3.0)))
         free = ((fill_area - keepout) & pya.Region(tile)).snapped(um(0.005), um(0.005))
         wanted = target * (tile & die).area() * dbu * dbu - inside
         for step, (pitch_x, pitch_y, width, height) in enumerate(passes):

@@ -1,0 +1,77 @@
+# Wires that the metal fill keeps further from: every clock net, and the nets
+# of each path whose setup slack at the slow corner is under
+# FILL_KEEPOUT_SLACK on the extracted wires. Fill at its normal spacing
+# added 11% to the wire capacitance and took 0.47 ns from the worst setup
+# path of run repeat-1, and 0.2 ns of insertion delay.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_final.odb 6_final.sdc
+set block [ord::get_db_block]
+
+set ::clock_tree_built 1
+read_sdc $::env(REPAIR_SDC_FILE)
+source [file join [file dirname [info script]] corner_parasitics.tcl]
+corner_parasitics $::env(RESULTS_DIR)/6_fill_keepout
+source [file join [file dirname [info script]] host_port_repair.tcl]
+
+set critical [dict create]
+foreach net [$block getNets] {
+  if { [$net getSigType] == "CLOCK" } {
+    dict set critical [$net getName] $net
+  }
+}
+set clock_nets [dict size $critical]
+
+set slack_limit $::env(FILL_KEEPOUT_SLACK)
+set paths [find_timing_paths -path_delay max -corner slow -group_path_count 1000000 \
+  -endpoint_path_count 1 -slack_max $slack_limit]
+foreach path $paths {
+  foreach point [get_property $path points] {
+    set net [get_nets -quiet -of_objects [get_property $point pin]]
+    if { $net == "" } {
+      continue
+    }
+    set net [sta::sta_to_db_net $net]
+    if { $net != "NULL" && ![$net isSpecial] } {
+      dict set critical [$net getName] $net
+    }
+  }
+}
+puts [format "Fill keep-out: %d clock nets and %d nets on %d paths under %.2f ns of setup slack" \
+  $clock_nets [expr { [dict size $critical] - $clock_nets }] [llength $paths] $slack_limit]
+
+# every wire and via shape of those nets, in database units
+set layers {Metal1 8 Metal2 10 Metal3 30 Metal4 50 Metal5 67}
+set file [open $::env(RESULTS_DIR)/fill_keepout.txt w]
+set count 0
+foreach net [dict values $critical] {
+  set wire [$net getWire]
+  if { $wire == "NULL" } {
+    continue
+  }
+  set shapes [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $shapes begin $wire
+  while { [$shapes getNextPath $path] } {
+    while { [$shapes getNextShape $path_shape] } {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if { [$shape isVia] } {
+        set via [$shape getTechVia]
+        if { $via == "NULL" } {
+          set via [$shape getVia]
+        }
+        set shape_layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+      } else {
+        set shape_layers [list [[$shape getTechLayer] getName]]
+      }
+      foreach layer $shape_layers {
+        if { [dict exists $layers $layer] } {
+          puts $file "[dict get $layers $layer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]"
+          incr count
+        }
+      }
+    }
+  }
+}
+close $file
+puts "Fill keep-out: $count shapes written"

@@ -256,9 +256,10 @@ faults were found around it.
        is not held low.
      - medium
      - The interface specification and the integration notes say that every scan flop takes its
-       scan input. The bench expects the SPI word only when the chip's ``scan_en`` input was seen
-       high, and the held value where a netlist run holds it low.
-     - ``test=spi_jtag`` on RTL and in sign-off gatesim
+       scan input. The bench case keeps ``scan_en`` low, since with it high a netlist's chains
+       shift (a first fix that kept the high phase failed sign-off gatesim on the ECO's netlist
+       in run metal-eco-1), and the gates in shift are left to the launch-off-capture simulation.
+     - ``test=spi_jtag`` on RTL and in sign-off gatesim, ``make loc-gate-pattern``
    * - The link domain's retiming instance left its new scan-enable output unconnected, which
        lint reports as a missing pin.
      - low

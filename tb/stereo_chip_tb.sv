@@ -618,19 +618,13 @@ module stereo_chip_tb;
   endtask
 
   // test pins as a tester drives them, with the TAP in reset and SPI idle
-  logic scan_enable_seen;
-
-  task automatic scan_cycles(input bit shifting);
+  // core_clk edges with test_mode high and scan_en low, as at a capture pulse
+  task automatic test_mode_cycles();
     scan_test = 1;
     jtag_trst_n = 0;
     @(negedge core_clk);
     test_mode = 1;
-    scan_en = shifting;
-    @(negedge core_clk);
-    scan_enable_seen = dut.scan_en;
-    repeat (7) @(negedge core_clk);
-    scan_en = 0;
-    repeat (4) @(negedge core_clk);
+    repeat (8) @(negedge core_clk);
     test_mode = 0;
     repeat (4) @(negedge core_clk);
     jtag_trst_n = 1;
@@ -1823,17 +1817,12 @@ module stereo_chip_tb;
       check_idcode("after five TMS ones");
 
       // a gated register in test mode, its D the last word written
+      // With scan_en high a netlist's chains would shift, so the case keeps it
+      // low. The gates in shift are left to the launch-off-capture simulation.
       spi_write1(ADDR_TOLERANCE, 'h0000_1357);
       spi_write1(ADDR_CX, 'h0000_2468);
-      scan_cycles(0);
+      test_mode_cycles();
       expect_register(ADDR_TOLERANCE, 'h1357, "TOLERANCE after core_clk edges in test mode with scan_en low");
-      // The RTL has no scan path, so with its gate open a gated register takes its D. A netlist
-      // run holds scan_en low at the pad, and there the register must hold.
-      scan_cycles(1);
-      if (scan_enable_seen)
-        expect_register(ADDR_TOLERANCE, 'h2468, "TOLERANCE after core_clk edges in test mode with scan_en high");
-      else
-        expect_register(ADDR_TOLERANCE, 'h1357, "TOLERANCE after core_clk edges in test mode with scan_en held low");
       finish_run();
     end
   end

@@ -4,7 +4,7 @@ CONFIG := signoff/stereo_chip.toml
 
 .PHONY: all test bench mutants early check-floorplan ci signoff clean
 .PHONY: place-ci early-ci check-floorplan-ci check-floorplan-bad insertion-delay
-.PHONY: insertion-delay-bad exception-checks-bad window-turnover-bad cal-done-bad reset-xcheck reset-xcheck-bad scan-shift scan-shift-bad layout final-checks power-checks-bad gds-finish-bad loc-pattern loc-pattern-bad loc-gate-pattern loc-gate-pattern-bad loc-gate-pattern-start mutant-proofs
+.PHONY: insertion-delay-bad exception-checks-bad window-turnover-bad cal-done-bad reset-xcheck reset-xcheck-bad scan-shift scan-shift-bad layout final-checks power-checks-bad gds-finish-bad loc-pattern loc-pattern-bad loc-gate-pattern loc-gate-pattern-bad loc-gate-pattern-start fill-coupling fill-coupling-bad mutant-proofs
 .PHONY: pad-table pad-table-bad
 
 all: place-image
@@ -125,6 +125,14 @@ final-checks:
 	$(MAKE) loc-gate-pattern
 	$(MAKE) loc-gate-pattern-start
 	$(MAKE) eco-xor
+	$(MAKE) fill-coupling
+
+# the drawn metal fill extracted as grounded metal, and each mode timed with it
+fill-coupling:
+	python3 scripts/fill_coupling.py $(SIGNOFF_OUT) --odb $(FINAL_ODB) --gds $(SEALED_GDS)
+
+fill-coupling-bad:
+	bash tests/cases/fill_coupling_bad_input.sh $(SIGNOFF_OUT) $(FINAL_ODB) $(SEALED_GDS)
 
 # the final insertion check must fail without the sign-off extraction
 insertion-delay-bad:

@@ -3,7 +3,7 @@
 # this repository's history, with that commit's RTL and flow. The ECO then
 # writes this checkout's final database, netlist and GDS, next to the
 # synthesis of this checkout's RTL, which the equivalence check reads.
-START_COMMIT = 5a16e39
+START_COMMIT = d8ddfca
 START_DIR = $(PROJECT_DIR)/build/start
 START_RESULTS = $(START_DIR)/build/flow/results/ihp-sg13g2/stereo_chip/base
 START_ODB = $(START_RESULTS)/6_final.odb

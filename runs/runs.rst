@@ -148,6 +148,46 @@ The flow's placement and global-route estimates are compared with sign-off on th
      - 0 kit-deck markers
      - `release-1.0`_
 
+   * - cts-repeat
+     - clock tree stage repeated from one placement in six work folders (commit 9c9c529 and the fix)
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not counted
+     - not run
+     - `cts-repeat`_
+
+   * - repeat-1
+     - two clean ``make layout`` builds of commit e517c2d, sealed and filled GDS, whole sign-off of one
+     - -0.049 (func, loc and bist, slow, 9 endpoints)
+     - -0.25
+     - +0.098 (fast)
+     - 0 on every layer
+     - finished (sign-off run)
+     - 0 kit-deck markers, LVS passes
+     - `repeat-1`_
+
+   * - metal-eco-1
+     - metal-only ECO of release 1.1 on repeat-1's layout, partial sign-off (no DRC or LVS)
+     - -0.049 (as its start)
+     - -0.25
+     - +0.098 (fast)
+     - 0 (two nets routed, no router marker)
+     - no cell changed
+     - not run
+     - `metal-eco-1`_
+
+   * - fill-coupling
+     - the drawn fill extracted and timed on repeat-1's layout, with and without the keep-out
+     - -0.520 with the old fill, -0.099 with the keep-out
+     - not recorded
+     - +0.105 or better
+     - not applicable
+     - not applicable
+     - not run
+     - `fill-coupling`_
+
 .. _place-1: place-1.rst
 .. _place-2: place-2.rst
 .. _place-3: place-3.rst
@@ -161,3 +201,7 @@ The flow's placement and global-route estimates are compared with sign-off on th
 .. _route-5: route-5.rst
 .. _release-1.0: release-1.0.rst
 .. _correlation-eco-1: correlation-eco-1.rst
+.. _cts-repeat: cts-repeat.rst
+.. _repeat-1: repeat-1.rst
+.. _metal-eco-1: metal-eco-1.rst
+.. _fill-coupling: fill-coupling.rst

@@ -17,12 +17,30 @@ Metal5.
 
 ## Status
 
-This is release 1.0 (`doc/release-1.0.rst`). The design is signed off. `make signoff` from a clean checkout with
-an empty `build/` (run release-1.0, layout from commit 383bc12) gives SIGNOFF PASS in the whole
-sign-off run (`signoff run signoff/stereo_chip.toml -j 8 --record`, 29 checks passed, the rest
-not applicable), in all four modes at the slow, typical and fast corners, and every own check of
-`make final-checks` passes. `signoff run signoff/stereo_chip.toml --release` on the same build
-also gives SIGNOFF PASS (30 passed, record included). Nothing stands in `signoff/pending`.
+Release 1.0 (`doc/release-1.0.rst`) is signed off: `make signoff` from a clean checkout (run
+release-1.0, layout of commit 383bc12) gave SIGNOFF PASS in the whole sign-off run and with
+`--release`, and `make final-checks` passed. The table below gives that run's figures.
+
+This checkout is the work towards releases 1.0.1 and 1.1, and neither is signed off yet:
+
+- Release 1.0.1 is the chip of release 1.0 rebuilt from commit d8ddfca. Two clean builds of
+  commit e517c2d (run repeat-1, `runs/repeat-1.rst`) gave the same sha1 at every stage from
+  synthesis to the final database, and the same GDS apart from the write dates in the GDS
+  headers, which the seal ring and fill step no longer writes. That build's whole sign-off run
+  failed on setup, -0.049 ns at the slow corner in func, loc and bist (9 endpoints). Commit
+  5a16e39 adds a setup round on the extracted wires to the hold ECO, and on the same placement
+  and routes its layout gives +0.275 ns setup and +0.103 ns hold in a partial sign-off run
+  (parasitics, slack, electrical and corners only). Commit d8ddfca keeps the metal fill away from
+  clock and setup-critical wires. No clean build of d8ddfca has been signed off.
+- Release 1.1 drives the clock gates' test input from the core scan enable, as a metal-only ECO
+  on the layout of release 1.0.1. `make` in this checkout builds that start layout from commit
+  d8ddfca in `build/start` and then the ECO on it (below). A first run of the ECO on the layout of
+  repeat-1 (`runs/metal-eco-1.rst`) kept every base layer (`frozen` and the XOR both pass) and
+  passed equiv, rtl, gatesim and the bench; its slack misses were the start layout's own.
+  No whole sign-off run of release 1.1 has been made.
+
+Items not signed off at this commit: the whole sign-off, `--release` and `make final-checks` of
+releases 1.0.1 and 1.1, and the release notes with their sealed GDS checksums.
 
 | Target (the specification's) | Measured | Run, commit |
 | --- | --- | --- |
@@ -44,22 +62,66 @@ also gives SIGNOFF PASS (30 passed, record included). Nothing stands in `signoff
 | Supply current density under 70% of the DC limit | worst 36.6% of the DC limit (VSS, a Metal1 wire), VDD 26.1% | release-1.0, 383bc12, `make final-checks` |
 | DRC and LVS clean, GDS with seal ring and fill | LVS passes on the sealed and filled GDS, and the kit's deck finds no marker. Sign-off leaves out the recommended Pad.fR markers inside the kit's pad cells | release-1.0, 383bc12, sign-off drc and lvs |
 
+The sign-off extraction leaves the metal fill out. Measured on the layout of repeat-1
+(`runs/fill-coupling.rst`), the fill as release 1.0 drew it added 11.2% to the wire capacitance,
+took 0.47 ns from the worst setup path and delayed both clocks by 0.20 ns. Release 1.0's own
+layout was not measured, so its +0.241 ns and 3.347 ns above do not include the fill, and with a
+loss of that size its setup slack would be negative. With the keep-out of commit d8ddfca the
+fill took 0.05 ns from the worst setup path of repeat-1.
+
 The chip is one flat level, so no flat timing across a hierarchy applies. The runs are recorded
 in `runs/`, one table and a short record for each run that decided something; `runs/release-1.0.rst`
-holds the release run's sign-off lines, `runs/release-1.0-timing.rst` its timing and supply
-summary, `runs/route-4.rst` and `runs/route-5.rst` the closure runs before it, and
-`runs/correlation-eco-1.rst` the comparison of the flow's estimates with sign-off that set the
-flow's wire RC and margins. The timing figures rest on the macro's own slow, typical and fast
-Liberty views. The release run's layout stages ran on commit 383bc12 and its sign-off on 5719c84,
-which differs only in the pending list and the recorded figures; no flow file has changed since.
+holds the release run's sign-off lines and `runs/release-1.0-timing.rst` its timing and supply
+summary. The timing figures rest on the macro's own slow, typical and fast Liberty views.
+Release 1.0's layout stages ran on commit 383bc12 and its sign-off on 5719c84, which differs only
+in the pending list and the recorded figures.
+
+## Building release 1.1
+
+`make signoff` in this checkout:
+
+1. `make synth` synthesizes this checkout's RTL, for the equivalence check only.
+2. `make start-layout` extracts commit d8ddfca (`START_COMMIT` in `flow/eco.mk`) from the
+   repository's history into `build/start` with `git archive` and runs `make layout` there, with
+   that commit's RTL, constraints and flow. This is the layout of release 1.0.1, and
+   `build/start/build/flow/stage_sha1.txt` lists its stage checksums.
+3. `make metal-eco` copies the start's final database into this checkout's flow results and runs
+   the ECO: `eco_rewire.tcl` moves the test input of the gate that drives the 77 clock gates'
+   SCE pins from the `test_mode` net to the nearest leaf of the core scan-enable tree,
+   `eco_route_scratch.tcl` routes the two touched nets in a session that holds every other wire
+   as special wires, and `eco_splice.tcl` copies their new wires into the start database. No cell
+   is added, moved or resized. The flow's final report and GDS follow.
+4. `make gds-finish` and `make handoff` add the seal ring and fill and write the hand-off views.
+5. `signoff run signoff/stereo_chip.toml -j 8 --record` judges the result. Its `[frozen]` table
+   compares the final database with the start's (ports, pins, pin order, outline, placement,
+   clock tree and base layers). `make final-checks` adds the launch-off-capture gate simulation
+   on the ECO's netlist and on the start's, where it must fail, the XOR of the two sealed GDS,
+   which must be empty on every base layer, and the fill coupling check.
+
+The statement of work asks for an ECO's RTL change as a patch in `eco/` applied to a copy. Here
+the RTL in `rtl/` is release 1.1's, and the start layout comes from the release commit of 1.0.1
+in the repository's history, so that one checkout builds both.
+
+The layout has no spare cells. A later logic change that needs a gate changes the base layers;
+a metal-only fix of logic needs spare gates and flops, inputs tied and marked don't-touch, placed
+after global placement of a new base release.
 
 ## Open items and known weaknesses
 
-No sign-off item is open. The weaknesses below are what the checks do not cover or what a
-later build may change.
+Open items are listed under Status. Known weaknesses:
 
-Known weaknesses:
-
+- The sign-off extraction leaves the metal fill out (see Status). The keep-out rests on the
+  flow's extraction to choose the critical nets, and `make fill-coupling` measures the effect on
+  each finished layout; it has run on repeat-1 only.
+- `equiv` holds the clock gates' test pins low, since in the RTL the core retiming register,
+  whose state the comparison leaves free, reaches them. So `equiv` does not judge the gates' test
+  input; the launch-off-capture gate simulation (`make loc-gate-pattern`) and the scan shift
+  simulation test it on the final netlist.
+- The mutation check leaves five survivors. Four are those of release 1.0 below; the fifth
+  (`rtl/scan_enable_retime.sv`, the clock gates' scan-enable term stuck at 0) shows only with
+  `scan_en` high, where a netlist's chains shift, so the bench, which runs on RTL and netlists,
+  keeps `scan_en` low. On a netlist such a fault would stop the gated registers' shift, which the
+  scan shift simulation of `make final-checks` would see.
 - Every full route of the hold ECO moves clock and data wires alike and leaves a few new hold
   misses, which its last round repairs on the extracted wires and routes in the same session.
   Repair on a routed database written by an earlier session cannot route its changes: OpenROAD's
@@ -67,38 +129,35 @@ Known weaknesses:
   routed again it found 646,543 false markers (route-4's record). The resizer also refuses the
   last round when its estimate comes from the global routes (EST-0104, route-5's record), so the
   round estimates from placement; when it is refused, the ECO prints the refusal and goes on.
-- The clock tree step did not repeat route-4's exactly with the same flow files: the clean build
-  of the release run placed every cell as route-4 did, but put 198 of the host output registers'
-  trim buffers in other places, with the same counts in every round (route-5's record). The cause
-  has not been traced. The layout that `make` rebuilds can therefore differ in its wires and ECO
-  cells from one build to the next, and the figures above are those of one build.
+  The metal-only ECO avoids the router's misreading by routing in a scratch session.
+- The flow's extraction reads the critical paths about 0.45 ns slower than sign-off's (repeat-1),
+  so its setup repair works against a pessimistic figure.
 - The design is about three times the first size estimate. `LANES` is 4, the smallest value that
   keeps the throughput, and the specification's planned size is corrected to the measured one.
-- The mutation check catches 29 of 30 drawn mutants (one more is equivalent) and 17 of 20 in
-  control logic (`make test` on commit 170b3a5). The four survivors change nothing at the chip's
-  ports, so no bench test can catch them. `make mutant-proofs` (SymbiYosys, outside CI, about
-  3 minutes) proves three of them equivalent on the units involved: the constant in the left
-  sorter's queue clear (`rtl/left_sorter.sv`, line 33) only marks slots above the queue count,
-  which the matcher never reads; `can_load` stuck at 1 in the window loader (line 106) only moves
-  an idle ring macro's address; `left_active` dropped from `loaded` (line 86) matters only for a
-  bin count above 16, which the bin writers never reach. For the missing reset of the SPI read
-  flag (`rtl/calibration_registers.sv`) only a lemma is proved, that the flag holds 0 after the
-  first clock edge of a functional reset; a whole comparison came back undecided, so the rest
-  rests on the argument that every register it reaches is still in reset before that edge. Each
-  proof has a case that must fail, and the script fails on a time-out or an undecided result.
+- Four mutants of release 1.0 survive (`make test` on commit 170b3a5) and change nothing at the
+  chip's ports. `make mutant-proofs` (SymbiYosys, outside CI, about 3 minutes) proves three of
+  them equivalent on the units involved: the constant in the left sorter's queue clear
+  (`rtl/left_sorter.sv`, line 33) only marks slots above the queue count, which the matcher never
+  reads; `can_load` stuck at 1 in the window loader (line 106) only moves an idle ring macro's
+  address; `left_active` dropped from `loaded` (line 86) matters only for a bin count above 16,
+  which the bin writers never reach. For the missing reset of the SPI read flag
+  (`rtl/calibration_registers.sv`) only a lemma is proved, that the flag holds 0 after the first
+  clock edge of a functional reset. Each proof has a case that must fail, and the script fails on
+  a time-out or an undecided result.
 - The bench's reset and scan-enable checks bound into the RTL run only in `tb/run.sh`, since the
-  sign-off bench takes no check that reaches inside the design. The two launch-off-capture pin
-  checks never fire in functional runs, since `test_mode` stays low there; only their bad cases
-  exercise them. The false path to the host outputs in `loc` rests on the tester's mask and has no
-  check.
-- The clock gates' test input is tied to `test_mode`, so scan patterns do not test the gate
-  enables, and the registers behind them load on every capture in `loc`.
-- Random launch-off-capture patterns change only 44 of the 652 link-domain flops (route-4).
+  sign-off bench takes no check that reaches inside the design. The false path to the host
+  outputs in `loc` rests on the tester's mask and has no check.
+- In releases 1.0 and 1.0.1 the clock gates' test input is `test_mode`, so scan patterns do not
+  test the gate enables, and the registers behind them load on every capture in `loc`.
+  Release 1.1 changes this.
+- No stuck-at or transition fault coverage has been measured, and no ATPG patterns exist. Random
+  launch-off-capture patterns change only 44 of the 652 link-domain flops (route-4). The
+  integration notes, section Scan test, say what the tester's patterns must reach (98% stuck-at
+  and 90% transition coverage).
 - The synthesis ties every flop without a reset to its own tie cell.
 - The IDCODE's manufacturer field is 0, which integration must replace with an assigned code.
 - The scan shift and launch-off-capture simulations have zero delay with both clocks in phase, so
   they cannot show whether a lockup latch is needed; that is left to the shift-mode timing.
-- The fill keeps 0.44 um from signal wires, and its coupling is not in the extracted parasitics.
 
 ## Hand-off views
 
@@ -144,17 +203,22 @@ Other targets:
 | `make bench` | builds the testbench with Verilator and runs every run, one line each |
 | `make synth`, `make floorplan`, `make place` | the flow up to each stage, work area `build/flow` |
 | `make place-image` | the placement picture |
-| `make cts`, `make grt`, `make route` | clock trees, global route, detailed route and filler cells |
-| `make eco` | the scripted hold ECO on the routed database (hold and slew repair on the extraction at sign-off's corner scaling, every net routed again, repairs on the new global routes, and a last round on the extracted wires) |
+| `make cts`, `make grt`, `make route` | clock trees, global route, detailed route and filler cells (the start layout's stages; in this checkout they would run on release 1.1's RTL) |
+| `make eco` | the scripted hold ECO on the routed database (hold and slew repair on the extraction at sign-off's corner scaling, every net routed again, repairs on the new global routes, and a last round of setup sizing and hold and slew repair on the extracted wires) |
 | `make pad-straps` | moves the north and south pad straps clear of the other supply on a routed database |
 | `make final`, `make gds-finish` | the final database and GDS, then the seal ring and fill (`6_final_sealed.gds`) |
-| `make layout` | every stage after placement, in order, and the hand-off views |
+| `make layout` | this checkout's synthesis, the start layout of release 1.0.1 in `build/start`, the metal-only ECO on it, seal ring and fill, and the hand-off views |
+| `make start-layout`, `make metal-eco` | the start layout from `START_COMMIT` alone, and the ECO on it |
+| `make stage-sha1` | the sha1 of every stage's database and GDS (GDS with their header dates zeroed), for a run record |
+| `make eco-xor`, `make eco-xor-bad` | the XOR of the start's and the ECO's sealed GDS, which must be empty on every base layer and gives the changed area of each metal and via layer, and the same on a copy with an Activ box added, which must fail |
+| `make loc-gate-pattern-start` | the gate pattern on the start layout, which must fail |
+| `make fill-coupling`, `make fill-coupling-bad` | the drawn fill extracted with the sign-off rules and each mode timed with it, which fails where a worst path loses half of its slack, and the same on bad inputs |
 | `make handoff`, `make handoff-readback` | the hand-off views in `build/flow/handoff`, and their read-back against the sign-off run |
 | `make chain-orders`, `make timing-reports` | the chain orders as a hand-off file, and the timing, IR and current density reports of the sign-off run |
 | `make bist-netlist` | the memory BIST procedure of the interface specification on the final netlist |
 | `make layout-image` | the routed layout picture |
 | `make signoff` | rebuilds everything from the checkout, runs `signoff run --record` whole and then `make final-checks` |
-| `make final-checks` | the own checks on the final layout and the sign-off run's files: floorplan and scan targets, insertion delay, reset X check, scan shift, launch-off-capture patterns, per-rail IR drop and supply current density |
+| `make final-checks` | the own checks on the final layout and the sign-off run's files: floorplan and scan targets, insertion delay, reset X check, scan shift, launch-off-capture patterns, per-rail IR drop, supply current density, the gate pattern on the ECO and on the start layout, the base-layer XOR and the fill coupling |
 | `make loc-pattern` | launch-off-capture patterns through every chain of the placed netlist |
 | `make loc-gate-pattern` | launch-off-capture patterns on the final netlist (`LOC_GATE_ODB` names another), in which each register behind a clock gate must hold at capture with its gate's enable low and load with it high; it fails where the gates take their test input from `test_mode`, as in releases 1.0 and 1.0.1 |
 | `make power-checks-bad`, `make gds-finish-bad`, `make loc-pattern-bad`, `make loc-gate-pattern-bad`, `make bist-netlist-bad`, `make handoff-readback-bad`, `make chain-orders-bad`, `make timing-reports-bad` | the own checks on spoiled inputs, each of which must fail |

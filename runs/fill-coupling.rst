@@ -63,6 +63,22 @@ and took 0.050 ns from the worst setup path. Die-level metal density fell from 3
 on Metal2 and from 50.1% to 44.2% on Metal4. The kit's density rules on the filled layout are
 judged by sign-off's DRC, which has not been run on a layout with the keep-out yet.
 
+The same check on the layout of run setup-round-1 (repeat-1's routed database through the hold
+ECO of commit 5a16e39 and the seal ring and fill of d8ddfca, built by hand stage by stage, whose
+partial sign-off is in the record of repeat-1) passes:
+
+.. code-block:: text
+
+   mode   check   signoff    bound     fill     20_worst_bound      20_worst_fill
+   func   setup     0.275   -2.068    0.285    -0.594.. +0.184    -0.035.. +0.016
+   func   hold      0.103    0.066    0.109    +0.023.. +0.125    +0.002.. +0.028
+   shift  setup     1.982   -0.298    1.642    -2.280.. -0.748    -0.344.. -0.027
+   loc    setup     0.308   -2.068    0.308    -2.301.. -0.333    -0.123.. +0.001
+   bist   setup     0.275   -2.068    0.285    -0.594.. +0.184    -0.035.. +0.016
+   (hold of shift, loc and bist as func's)
+   extraction without fill equals the sign-off run's; the fill adds 51.8 pF to 883.8 pF (5.9%)
+   PASS: no mode loses half of its worst setup or hold slack to the drawn fill
+
 Not measured: coupling between two signal nets through floating fill (crosstalk, which neither
 sign-off nor this script analyses), Metal1 fill beside standard-cell pins (the extraction sees
 routed wires only), and the typical corner.

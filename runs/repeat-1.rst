@@ -89,7 +89,7 @@ Run on repeat-1's routed database (``5_3_fillcell.odb``, the same at every stage
 ECO as a clean build of 5a16e39 gives), the new round found 139 endpoints under 0 ns on the
 flow's extraction and sized two cells, ``fanout37780`` among them, which moved the flow's worst
 setup from -0.526 to -0.065 ns. The round changed 52 cells and routed 96 nets again, and the
-flow read -0.03 ns setup and +0.10 ns hold after it. On that layout, finished with
+flow read -0.03 ns setup and +0.10 ns hold after it. On that layout (run setup-round-1), finished with
 ``make pad-straps final``, sign-off with ``--only parasitics,slack,electrical,corners`` gave:
 
 .. code-block:: text

@@ -67,7 +67,9 @@ The sign-off extraction leaves the metal fill out. Measured on the layout of rep
 took 0.47 ns from the worst setup path and delayed both clocks by 0.20 ns. Release 1.0's own
 layout was not measured, so its +0.241 ns and 3.347 ns above do not include the fill, and with a
 loss of that size its setup slack would be negative. With the keep-out of commit d8ddfca the
-fill took 0.05 ns from the worst setup path of repeat-1.
+fill took 0.05 ns from the worst setup path of repeat-1, and on the layout with the setup round
+(run setup-round-1) `make fill-coupling` passes: worst setup +0.285 ns in func with the fill
+extracted, +0.275 ns without.
 
 The chip is one flat level, so no flat timing across a hierarchy applies. The runs are recorded
 in `runs/`, one table and a short record for each run that decided something; `runs/release-1.0.rst`
@@ -112,7 +114,7 @@ Open items are listed under Status. Known weaknesses:
 
 - The sign-off extraction leaves the metal fill out (see Status). The keep-out rests on the
   flow's extraction to choose the critical nets, and `make fill-coupling` measures the effect on
-  each finished layout; it has run on repeat-1 only.
+  each finished layout; it has run on the layouts of repeat-1 and setup-round-1 only.
 - `equiv` holds the clock gates' test pins low, since in the RTL the core retiming register,
   whose state the comparison leaves free, reaches them. So `equiv` does not judge the gates' test
   input; the launch-off-capture gate simulation (`make loc-gate-pattern`) and the scan shift

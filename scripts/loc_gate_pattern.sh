@@ -66,6 +66,16 @@ foreach gate [\$block getInsts] {
         continue
       }
       set cell [[\$inst getMaster] getName]
+      # the tree's dummy loads and antenna diodes drive nothing
+      set drives 0
+      foreach pin [\$inst getITerms] {
+        if { [\$pin isOutputSignal] && [\$pin getNet] != "NULL" } {
+          set drives 1
+        }
+      }
+      if { !\$drives } {
+        continue
+      }
       if { [string match sg13g2_buf_* \$cell] } {
         lappend pending [[\$inst findITerm X] getNet]
       } elseif { [[\$load getMTerm] getName] == "CLK" && [[\$inst getMaster] findMTerm Q] != "NULL" } {

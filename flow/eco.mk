@@ -23,6 +23,8 @@ $(START_GDS):
 
 # rewire, route the touched nets in a scratch session, splice their wires
 # into the start database, then the flow's final report and GDS
+# The fill keeps out from the start's critical wires, so that it changes
+# only where the ECO's wires did.
 # OpenROAD reads a script as it runs, so each runs from a copy.
 metal-eco: start-layout
 	mkdir -p $(FLOW_RESULTS)
@@ -36,6 +38,7 @@ metal-eco: start-layout
 	    RUN_SCRIPT=$(FLOW_WORK)/$$script run || exit 1; \
 	done
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-6_report do-gds
+	cp $(START_RESULTS)/fill_keepout.txt $(FILL_KEEPOUT)
 
 # base layers unchanged, and the changed area of each metal and via layer
 eco-xor:

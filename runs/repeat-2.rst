@@ -1,0 +1,33 @@
+========
+repeat-2
+========
+
+Two clean builds of commit 5a16e39 (the hold ECO's setup round on the extracted wires), each a
+fresh clone with an empty ``build/`` in a folder of its own, run side by side with ``make layout``
+at seven threads after placement while other runs shared the machine. Both reached the final
+database in 3 h 31 min.
+
+Every stage before the hold ECO is the same as in run `repeat-1`_, since 5a16e39 changes only the
+ECO and the GDS step, and the hand run setup-round-1 (repeat-1's ``5_3_fillcell.odb`` through
+``make eco`` of 5a16e39) gave the same hold ECO database as both builds. So the new round
+repeated three times.
+
+.. code-block:: text
+
+   179bb6ad71c57929ffcd314cf65449efe1d38fc0  1_2_yosys.v                  both builds and repeat-1
+   e1597a3ecd827216e8634d84cc222d3945313f1f  3_place.odb                  both builds and repeat-1
+   838420f58d3318dfd8890d7a017280acceec49ff  4_cts.odb                    both builds and repeat-1
+   046354ac33f0ee1fb55f5d340427ba5cce30cbc2  5_1_grt.odb                  first build
+   501f77744c0778a6586476837d35e6edbf3b9de5  5_1_grt.odb                  second build
+   27c64db8a5e0a885664a18e22e36b1d4808ab2e9  5_2_route.odb                both builds and repeat-1
+   a636d9f0aec78ca0dd4cd76da328ef9428da1459  5_3_fillcell.odb             both builds and repeat-1
+   84dbe7be0f0c018b580c66bb0231056193fdd7a9  5_4_eco.odb, 6_final.odb    both builds and setup-round-1
+   a0bc8a082943151d257c199a6d4386d3fe2a93fc  scan_chains.txt              both builds and repeat-1
+
+The global-route database differs, between the two builds and from repeat-1's (ca39efae...). The
+two builds' files have the same size and differ in 915 bytes, each the same bit of a 4-byte field
+in records 131 bytes apart, and repeat-1's file is 32 bytes shorter. The detailed route that reads
+it, and every later database, is the same in all three, so the field carries nothing that the
+router uses. Its meaning has not been traced, and the stage's sha1 does not repeat.
+
+.. _repeat-1: repeat-1.rst

@@ -31,13 +31,20 @@ This checkout is the work towards releases 1.0.1 and 1.1, and neither is signed 
   5a16e39 adds a setup round on the extracted wires to the hold ECO, and on the same placement
   and routes its layout gives +0.275 ns setup and +0.103 ns hold in a partial sign-off run
   (parasitics, slack, electrical and corners only). Commit d8ddfca keeps the metal fill away from
-  clock and setup-critical wires. No clean build of d8ddfca has been signed off.
+  clock and setup-critical wires. Two clean builds of 5a16e39 (run repeat-2, `runs/repeat-2.rst`)
+  gave the same database at every stage but the global route's, which differs in one flag field
+  of 915 records while the detailed route read from it and every later database are the same. No
+  clean build of d8ddfca has been made or signed off.
 - Release 1.1 drives the clock gates' test input from the core scan enable, as a metal-only ECO
   on the layout of release 1.0.1. `make` in this checkout builds that start layout from commit
   d8ddfca in `build/start` and then the ECO on it (below). A first run of the ECO on the layout of
   repeat-1 (`runs/metal-eco-1.rst`) kept every base layer (`frozen` and the XOR both pass) and
-  passed equiv, rtl, gatesim and the bench; its slack misses were the start layout's own.
-  No whole sign-off run of release 1.1 has been made.
+  passed equiv, rtl, gatesim and the bench; its slack misses were the start layout's own. A
+  second run by `make layout` on the layout of setup-round-1 (`runs/metal-eco-2.rst`) passed
+  every sign-off check it ran (all but DRC): frozen, equiv, rtl, gatesim, mutants, and slack at
+  +0.275 ns setup and +0.103 ns hold worst; the gate pattern passed on its netlist and failed on
+  the start's, and the XOR kept every base layer. No whole sign-off run of release 1.1 has been
+  made.
 
 Items not signed off at this commit: the whole sign-off, `--release` and `make final-checks` of
 releases 1.0.1 and 1.1, and the release notes with their sealed GDS checksums.

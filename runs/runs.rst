@@ -188,6 +188,36 @@ The flow's placement and global-route estimates are compared with sign-off on th
      - not run
      - `fill-coupling`_
 
+   * - repeat-2
+     - two clean ``make layout`` builds of commit 5a16e39 to the final database
+     - not timed by sign-off (see setup-round-1)
+     - not timed
+     - not timed
+     - 0 on every layer
+     - finished
+     - not run
+     - `repeat-2`_
+
+   * - setup-round-1
+     - repeat-1's routes through the hold ECO of 5a16e39 and the fill of d8ddfca, by hand; partial sign-off
+     - +0.275 (func and bist, slow)
+     - 0
+     - +0.103 (fast)
+     - 0 on every layer
+     - finished
+     - not run
+     - `repeat-1`_
+
+   * - metal-eco-2
+     - ``make layout`` of the 1.1 ECO on setup-round-1, sign-off without DRC
+     - +0.275 (func and bist, slow)
+     - 0
+     - +0.103 (fast)
+     - 0 (two nets routed, no router marker)
+     - no cell changed
+     - not run
+     - `metal-eco-2`_
+
 .. _place-1: place-1.rst
 .. _place-2: place-2.rst
 .. _place-3: place-3.rst
@@ -205,3 +235,5 @@ The flow's placement and global-route estimates are compared with sign-off on th
 .. _repeat-1: repeat-1.rst
 .. _metal-eco-1: metal-eco-1.rst
 .. _fill-coupling: fill-coupling.rst
+.. _repeat-2: repeat-2.rst
+.. _metal-eco-2: metal-eco-2.rst

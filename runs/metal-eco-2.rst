@@ -32,6 +32,8 @@ Sign-off
    PASS  slack        78 of 78 items passed, 681 s
    PASS  gatesim      24 of 24 items passed, 977 s
    PASS  mutants      2 of 2 items passed, 1114 s
+   PASS  lvs          23 of 23 items passed, 2436 s
+   SIGNOFF PARTIAL stereo_chip (not signed off): 28 passed; not run: drc, rebuilt, levels, goals, faults, record
 
 Worst slack in ns from the sign-off sessions (setup / hold):
 
@@ -74,8 +76,28 @@ on placed databases only. It now passes over cells that drive nothing.
 
 The XOR with the start's sealed GDS changed only metal and via layers, but the fill (datatype 22)
 changed over 1,919 um2 of Metal1 to 21,315 um2 of TopMetal1, since the keep-out list was computed
-again from the ECO's own timing. The ECO now reuses the start's keep-out list, so that the fill
-changes only where the ECO's wires do.
+again from the ECO's own timing. The ECO now reuses the start's keep-out list. The seal ring and
+fill redone by hand on the same final GDS with the start's list gave this XOR against the start
+(every other layer and datatype 0.000):
+
+.. code-block:: text
+
+   Layer kind  GDS layer  Area changed (um2)  Shapes in the XOR
+   Metal2      10/0                   34.981                 29
+   Via1        19/0                    0.038                  2
+   Via2        29/0                    0.361                 10
+   Metal3      30/0                   97.531                 40
+   Metal3      30/22                 294.902                231
+   Via3        49/0                    0.361                 10
+   Metal4      50/0                  218.213                 30
+   Metal4      50/22                 227.075                255
+   Via4        66/0                    0.217                  6
+   Metal5      67/0                   16.282                  9
+   Metal5      67/22                 146.839                 30
+   20 base layers and datatypes compared
+   gds_xor: PASS, every base layer equal
+
+Datatype 0 is the two nets' wires and datatype 22 the fill in the tiles that they cross.
 
 Not run: DRC, the rest of ``make final-checks`` and ``--release``. This is not a sign-off of
 release 1.1, whose start layout must come from a clean build of d8ddfca.

@@ -5,7 +5,7 @@ repeat-2
 Two clean builds of commit 5a16e39 (the hold ECO's setup round on the extracted wires), each a
 fresh clone with an empty ``build/`` in a folder of its own, run side by side with ``make layout``
 at seven threads after placement while other runs shared the machine. Both reached the final
-database in 3 h 31 min.
+database in 3 h 31 min and the sealed GDS and hand-off views in 4 h 16 min.
 
 Every stage before the hold ECO is the same as in run `repeat-1`_, since 5a16e39 changes only the
 ECO and the GDS step, and the hand run setup-round-1 (repeat-1's ``5_3_fillcell.odb`` through
@@ -23,6 +23,11 @@ repeated three times.
    a636d9f0aec78ca0dd4cd76da328ef9428da1459  5_3_fillcell.odb             both builds and repeat-1
    84dbe7be0f0c018b580c66bb0231056193fdd7a9  5_4_eco.odb, 6_final.odb    both builds and setup-round-1
    a0bc8a082943151d257c199a6d4386d3fe2a93fc  scan_chains.txt              both builds and repeat-1
+   1c80763af36862af19f631ca8fef4e04bed3ebfa  6_final.gds (dates zeroed)   both builds
+   202761e6a74842b0ef53d6cd860941cd641f5c79  6_final_sealed.gds           both builds, byte for byte
+
+The sealed GDS, written without header dates since 5a16e39, is the same file in both builds.
+It is not release 1.0.1's, whose fill keeps away from the critical wires (commit d8ddfca).
 
 The global-route database differs, between the two builds and from repeat-1's (ca39efae...). The
 two builds' files have the same size and differ in 915 bytes, each the same bit of a 4-byte field

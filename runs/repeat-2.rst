@@ -33,6 +33,22 @@ The global-route database differs, between the two builds and from repeat-1's (c
 two builds' files have the same size and differ in 915 bytes, each the same bit of a 4-byte field
 in records 131 bytes apart, and repeat-1's file is 32 bytes shorter. The detailed route that reads
 it, and every later database, is the same in all three, so the field carries nothing that the
-router uses. Its meaning has not been traced, and the stage's sha1 does not repeat.
+router uses.
+
+The field was traced afterwards by reading both databases in OpenROAD and listing, for every
+instance, iterm, net and route guide, each attribute that the database interface returns. The
+guides, the nets' flags and every instance's placement are equal. Only the pin access index of
+the 188 antenna diodes (``ANTENNA_*``) differs: the 92 diodes in R0 have index 1 in the first
+build and 0 in the second, and the 96 in MX the other way round. These diodes are added by
+``repair_antennas`` after the stage's first pin access, and the access patterns of the two
+orientations of ``sg13g2_antennanp`` are numbered in another order in each build. The likely
+cause is the order in which the seven threads of the pin access finish, which has not been tested
+with one thread. The detailed router computes pin access again, so the index reaches no later
+database. It is not fixed, since the flow of release 1.0.1 is the start of the 1.1 ECO and stays
+as it is.
+
+Repeat-1's file is 32 bytes shorter. Its pin access indices equal the first build's, and the first
+byte that differs is a count, 4 against 5, that opens a list of ids in the pin access data. That
+list has not been decoded.
 
 .. _repeat-1: repeat-1.rst

@@ -105,8 +105,12 @@ activity, summed over the cells that clock the host output registers:
 The trim loop aimed each register at its own arrival plus 1.2 ns, so the registers kept the
 tree's spread and added the loop's rounding. The branch aims the group at the mean.
 
-Not yet known from these runs: the extracted arrival, host_ready setup and the outputs' hold on
-the routed layout, which the next release run gives.
+On the routed layout of the release-1.0.1 build (commit d8ddfca, the figures renewed by its
+sign-off checks in run release-1.0.1), the sign-off clock arrivals at the 18 host output
+registers span 3.076 to 3.158 ns at the slow corner (0.082 ns) and 1.270 to 1.308 ns at the fast
+corner (0.038 ns), and they are the latest of the 653 ``link_clk`` sinks. ``host_ready`` meets
+setup by +0.275 ns at the slow corner, which is the chip's worst setup path in func, and the
+host outputs hold by +0.421 ns at the fast corner.
 
 Synthesis
 =========

@@ -11,8 +11,9 @@ DRC is not run before detailed routing. From the clock tree on, slacks are with 
 and timed one corner a session.
 
 ``runs/signoff.csv`` is written by ``signoff run signoff/stereo_chip.toml --record`` and holds the
-main figures of the last recorded sign-off run (release-1.0), against which the next run's record
-check compares.
+main figures of the last recorded sign-off run, against which the next run's record check
+compares. It holds the figures of release 1.1's build (run release-1.1), renewed by the checks
+that give them, ``signoff run --only ... --record``.
 
 The flow's placement and global-route estimates are compared with sign-off on the eco-1 layout in
 `correlation-eco-1`_, which set the wire RC and margins of the runs after it.
@@ -218,6 +219,26 @@ The flow's placement and global-route estimates are compared with sign-off on th
      - not run
      - `metal-eco-2`_
 
+   * - release-1.0.1
+     - clean ``make layout`` of commit d8ddfca, recorded figures renewed, ``--release`` not finished
+     - +0.275 (func, ``host_ready``)
+     - 0
+     - +0.103
+     - 0 on every layer
+     - 109,065 (sign-off's count), 1.710 mm2
+     - not run
+     - `release-1.0.1`_
+
+   * - release-1.1
+     - clean ``make layout`` of commit 3e6d758 (start and ECO), recorded figures renewed, ``--release`` not finished
+     - +0.275 (func, ``host_ready``)
+     - 0
+     - +0.103
+     - 0 on every layer
+     - no cell changed
+     - not run
+     - `release-1.1`_
+
 .. _place-1: place-1.rst
 .. _place-2: place-2.rst
 .. _place-3: place-3.rst
@@ -237,3 +258,5 @@ The flow's placement and global-route estimates are compared with sign-off on th
 .. _fill-coupling: fill-coupling.rst
 .. _repeat-2: repeat-2.rst
 .. _metal-eco-2: metal-eco-2.rst
+.. _release-1.0.1: release-1.0.1.rst
+.. _release-1.1: release-1.1.rst

@@ -23,28 +23,24 @@ release-1.0, layout of commit 383bc12) gave SIGNOFF PASS in the whole sign-off r
 
 This checkout is the work towards releases 1.0.1 and 1.1, and neither is signed off yet:
 
-- Release 1.0.1 is the chip of release 1.0 rebuilt from commit d8ddfca. Two clean builds of
-  commit e517c2d (run repeat-1, `runs/repeat-1.rst`) gave the same sha1 at every stage from
-  synthesis to the final database, and the same GDS apart from the write dates in the GDS
-  headers, which the seal ring and fill step no longer writes. That build's whole sign-off run
-  failed on setup, -0.049 ns at the slow corner in func, loc and bist (9 endpoints). Commit
-  5a16e39 adds a setup round on the extracted wires to the hold ECO, and on the same placement
-  and routes its layout gives +0.275 ns setup and +0.103 ns hold in a partial sign-off run
-  (parasitics, slack, electrical and corners only). Commit d8ddfca keeps the metal fill away from
-  clock and setup-critical wires. Two clean builds of 5a16e39 (run repeat-2, `runs/repeat-2.rst`)
-  gave the same database at every stage but the global route's, which differs in one flag field
-  of 915 records while the detailed route read from it and every later database are the same. No
-  clean build of d8ddfca has been made or signed off.
+- Release 1.0.1 is the chip of release 1.0 rebuilt from commit d8ddfca, with the setup round
+  on the extracted wires in the hold ECO (commit 5a16e39) and the fill kept away from clock and
+  setup-critical wires. Its release run (`runs/release-1.0.1.rst`), a clean clone of d8ddfca, built
+  the layout in 3 h 33 min. A second clean build of the same commit, the start layout of the 1.1
+  run, gave the same sha1 at every stage but the global route's (the pin access index of its
+  antenna diodes, `runs/repeat-2.rst`), and the same sealed GDS byte for byte (sha256
+  `fb7f239a72dd5c8155090397fa3b44d489499c3bbc6377ff4e5bea2e247026c6`). The sign-off checks that
+  give the recorded figures pass on it: worst setup +0.275 ns (`host_ready` at the slow corner,
+  func) and worst hold +0.103 ns. Its whole sign-off run with `--release` and `make
+  final-checks` have not finished.
 - Release 1.1 drives the clock gates' test input from the core scan enable, as a metal-only ECO
   on the layout of release 1.0.1. `make` in this checkout builds that start layout from commit
-  d8ddfca in `build/start` and then the ECO on it (below). A first run of the ECO on the layout of
-  repeat-1 (`runs/metal-eco-1.rst`) kept every base layer (`frozen` and the XOR both pass) and
-  passed equiv, rtl, gatesim and the bench; its slack misses were the start layout's own. A
-  second run by `make layout` on the layout of setup-round-1 (`runs/metal-eco-2.rst`) passed
-  every sign-off check it ran (all but DRC): frozen, equiv, rtl, gatesim, mutants, and slack at
-  +0.275 ns setup and +0.103 ns hold worst; the gate pattern passed on its netlist and failed on
-  the start's, and the XOR kept every base layer. No whole sign-off run of release 1.1 has been
-  made.
+  d8ddfca in `build/start` and then the ECO on it (below). Its release run
+  (`runs/release-1.1.rst`), a clean clone of commit 3e6d758, built the start and the ECO in
+  4 h 22 min. The final database equals that of run metal-eco-2 (`runs/metal-eco-2.rst`), which
+  passed every sign-off check it ran (all but DRC), and the sealed GDS has sha256
+  `9aeff657ba9de83681d8fea99a1ef8663d09c362f42cf4e776afe77ea627e0f4`. Its whole sign-off run
+  with `--release` and `make final-checks` have not been run.
 
 Items not signed off at this commit: the whole sign-off, `--release` and `make final-checks` of
 releases 1.0.1 and 1.1, and the release notes with their sealed GDS checksums.

@@ -127,6 +127,96 @@ this build by the checks that give them:
      - 92,172
      - 92,189
 
-The whole sign-off run with the release bars, ``signoff run signoff/stereo_chip.toml --release
--j 4``, followed on the same build. It has not finished at this commit, and neither has
-``make final-checks``; release 1.0.1 is not signed off yet.
+The whole sign-off run with the release bars followed on the same build, alone apart from the
+1.1 build's seal ring and fill, and took 54 min. In a release of over 10,000 cells it leaves the
+kit's extra rules out of DRC, which took 2 h 19 min of earlier whole runs. It fails on metal
+density alone:
+
+.. code-block:: text
+
+   signoff run signoff/stereo_chip.toml --release -j 4
+   FAIL  drc          3 of 7 items passed, 3067 s
+           fail rule/M2.j: 1 of '5.17. M2.j: Min. global Metal2 density [%]: 35.00.' at (1572.00, 1284.00) in stereo_chip
+           fail rule/M2Fil.h: 10 of '5.18. M2Fil.h: Min. Metal2 and Metal2:filler coverage ratio for any 800.0 x 800.0 µm2 chip area [%]: 25.00' ...
+           fail rule/M3Fil.h: 7 of '5.18. M3Fil.h: Min. Metal3 and Metal3:filler coverage ratio for any 800.0 x 800.0 µm2 chip area [%]: 25.00' ...
+           fail rule/M4Fil.h: 1 of '5.18. M4Fil.h: Min. Metal4 and Metal4:filler coverage ratio for any 800.0 x 800.0 µm2 chip area [%]: 25.00' ...
+   PASS  lvs          23 of 23 items passed, 2561 s
+   PASS  gatesim      24 of 24 items passed, 3015 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF FAIL stereo_chip (not signed off): 29 passed; failed: drc; not applicable: frozen, rebuilt, levels, faults
+
+Every other check passes, so commit d8ddfca is not releasable: the fill keep-out that it added
+takes Metal2 below the kit's global minimum (33.6% against 35%) and the 800 um windows over the
+routed core below 25% on Metal2, Metal3 and Metal4. A KLayout count of the same windows on a
+400 um step gives the deck's numbers (10, 7 and 1 windows), the lowest at 16.6% (Metal2),
+18.2% (Metal3) and 24.8% (Metal4). Release 1.0's fill, without the keep-out, had 38.8% of
+Metal2 and no window under 29%.
+
+Keep-out trials
+===============
+
+The fill step was run again on this build's ``6_final.gds`` with the keep-out changed, first on
+the tiles of the worst window (x 1600 to 2400 um, y 800 to 1600 um) and on Metal2 to Metal4
+only. The trial with the keep-out of d8ddfca gives the sealed GDS's own coverage there, so the
+trials can be compared:
+
+.. list-table:: Coverage of the worst window
+   :header-rows: 1
+   :widths: 50 16 16 16
+
+   * - Keep-out (same layer, adjacent layers, list)
+     - Metal2
+     - Metal3
+     - Metal4
+   * - none (release 1.0's fill, run repeat-1)
+     - 31.9%
+     - 33.8%
+     - 46.1%
+   * - 2 um, 1 um, slack under 1.0 ns (d8ddfca)
+     - 16.6%
+     - 18.3%
+     - 26.1%
+   * - 1 um, 0.5 um, slack under 1.0 ns
+     - 18.9%
+     - 20.1%
+     - 29.2%
+   * - 2 um, none, slack under 1.0 ns
+     - 22.2%
+     - 24.4%
+     - 43.5%
+   * - 1 um, none, slack under 1.0 ns
+     - 27.7%
+     - 29.2%
+     - 44.9%
+
+The keep-out on the layers above and below costs most of the density, since a wire's keep-out
+then covers three layers. The list of nets on paths under 0.5 ns holds 141,433 wire shapes
+against 192,239 under 1.0 ns.
+
+The two best were then run on the whole die, one layer a run, and counted as above:
+
+.. list-table:: Whole die, global density and lowest 800 um window
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Keep-out (same layer, adjacent layers, list)
+     - Metal2
+     - Metal3
+     - Metal4
+   * - 2 um, 1 um, slack under 1.0 ns (d8ddfca)
+     - 33.6%, 16.6%
+     - 40.8%, 18.2%
+     - 44.3%, 24.8%
+   * - 1 um, none, slack under 1.0 ns
+     - 37.4%, 26.6%
+     - 43.9%, 25.9%
+     - 49.6%, 38.8%
+   * - 1 um, none, slack under 0.5 ns
+     - 37.6%, 27.0%
+     - 44.1%, 26.4%
+     - 49.7%, 39.2%
+
+Both meet the kit's 35% global and 25% window minimums on these layers, Metal3 by less than one
+point. Their effect on timing has not been measured: the fill coupling check needs a whole
+sealed GDS, and DRC has not been run on either. Which keep-out the next release commit takes
+rests on those two runs.

@@ -47,9 +47,14 @@ recorded figures were run first with ``--record`` on this build, as in run relea
 
    signoff run signoff/stereo_chip.toml --only bench,size,placement,routing,power,corners,parasitics,slack,constrained,exceptions --record -j 4 --out build/signoff/record
 
-The whole sign-off run with ``--release``, ``make final-checks`` (with the gate pattern on both
-netlists, the XOR and the fill coupling) have not been run on this build at this commit; release
-1.1 is not signed off yet.
+A whole sign-off run with ``--release`` was started on this build and stopped after 14 min,
+before its DRC ended, once the release run of 1.0.1 had failed on metal density. The ECO's fill
+reuses the start's keep-out list, and a KLayout count of the 800 um windows on a 400 um step
+gives the same figures as on release 1.0.1's GDS: Metal2 at 33.6% globally, and 10, 7 and 1
+windows under 25% on Metal2, Metal3 and Metal4. ``make final-checks`` (with the gate pattern on
+both netlists, the XOR and the fill coupling) has not been run on this build. Release 1.1 is not
+signed off, and its start commit must move to a new release commit of 1.0.1 whose fill meets the
+density rules.
 
 .. _release-1.0.1: release-1.0.1.rst
 .. _metal-eco-2: metal-eco-2.rst

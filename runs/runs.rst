@@ -220,23 +220,23 @@ The flow's placement and global-route estimates are compared with sign-off on th
      - `metal-eco-2`_
 
    * - release-1.0.1
-     - clean ``make layout`` of commit d8ddfca, recorded figures renewed, ``--release`` not finished
+     - clean ``make layout`` of commit d8ddfca (from ``make signoff``), recorded figures renewed, ``--release`` SIGNOFF FAIL (DRC)
      - +0.275 (func, ``host_ready``)
      - 0
      - +0.103
      - 0 on every layer
      - 109,065 (sign-off's count), 1.710 mm2
-     - not run
+     - metal density: M2.j, 10 M2Fil.h, 7 M3Fil.h, 1 M4Fil.h
      - `release-1.0.1`_
 
    * - release-1.1
-     - clean ``make layout`` of commit 3e6d758 (start and ECO), recorded figures renewed, ``--release`` not finished
+     - clean ``make layout`` of commit 3e6d758 (start and ECO), recorded figures renewed, ``--release`` stopped before its DRC ended
      - +0.275 (func, ``host_ready``)
      - 0
      - +0.103
      - 0 on every layer
      - no cell changed
-     - not run
+     - not run (same fill density as release-1.0.1 by an own count)
      - `release-1.1`_
 
 .. _place-1: place-1.rst

@@ -28,19 +28,23 @@ This checkout is the work towards releases 1.0.1 and 1.1, and neither is signed 
   setup-critical wires. Its release run (`runs/release-1.0.1.rst`), a clean clone of d8ddfca, built
   the layout in 3 h 33 min. A second clean build of the same commit, the start layout of the 1.1
   run, gave the same sha1 at every stage but the global route's (the pin access index of its
-  antenna diodes, `runs/repeat-2.rst`), and the same sealed GDS byte for byte (sha256
-  `fb7f239a72dd5c8155090397fa3b44d489499c3bbc6377ff4e5bea2e247026c6`). The sign-off checks that
-  give the recorded figures pass on it: worst setup +0.275 ns (`host_ready` at the slow corner,
-  func) and worst hold +0.103 ns. Its whole sign-off run with `--release` and `make
-  final-checks` have not finished.
+  antenna diodes, `runs/repeat-2.rst`), and the same sealed GDS byte for byte. Its whole sign-off
+  run with `--release` fails on DRC alone: the fill's keep-out takes Metal2 below the kit's 35%
+  global density (33.6%) and 18 windows of 800 um over the routed core below 25% on Metal2,
+  Metal3 and Metal4. The other 29 checks pass, with worst setup +0.275 ns (`host_ready` at the
+  slow corner, func) and worst hold +0.103 ns. Commit d8ddfca is therefore not releasable, and
+  release 1.0.1 needs a new commit with a fill that meets the density rules.
 - Release 1.1 drives the clock gates' test input from the core scan enable, as a metal-only ECO
   on the layout of release 1.0.1. `make` in this checkout builds that start layout from commit
   d8ddfca in `build/start` and then the ECO on it (below). Its release run
   (`runs/release-1.1.rst`), a clean clone of commit 3e6d758, built the start and the ECO in
   4 h 22 min. The final database equals that of run metal-eco-2 (`runs/metal-eco-2.rst`), which
   passed every sign-off check it ran (all but DRC), and the sealed GDS has sha256
-  `9aeff657ba9de83681d8fea99a1ef8663d09c362f42cf4e776afe77ea627e0f4`. Its whole sign-off run
-  with `--release` and `make final-checks` have not been run.
+  `9aeff657ba9de83681d8fea99a1ef8663d09c362f42cf4e776afe77ea627e0f4`. Its fill reuses the start's
+  keep-out list, so it can be expected to miss the same density rules (not yet measured); its
+  whole sign-off run with `--release` was started and stopped before its DRC ended, and `make
+  final-checks` has not been run. The start commit (`START_COMMIT`) must move to the new release
+  commit of 1.0.1.
 
 Items not signed off at this commit: the whole sign-off, `--release` and `make final-checks` of
 releases 1.0.1 and 1.1, and the release notes with their sealed GDS checksums.
@@ -72,7 +76,9 @@ layout was not measured, so its +0.241 ns and 3.347 ns above do not include the 
 loss of that size its setup slack would be negative. With the keep-out of commit d8ddfca the
 fill took 0.05 ns from the worst setup path of repeat-1, and on the layout with the setup round
 (run setup-round-1) `make fill-coupling` passes: worst setup +0.285 ns in func with the fill
-extracted, +0.275 ns without.
+extracted, +0.275 ns without. That keep-out fails the kit's metal density rules, though
+(release-1.0.1); keep-outs of 1 um on the wire's own layer alone meet them on Metal2 to Metal4 in
+a trial, and their timing has not been measured.
 
 The chip is one flat level, so no flat timing across a hierarchy applies. The runs are recorded
 in `runs/`, one table and a short record for each run that decided something; `runs/release-1.0.rst`

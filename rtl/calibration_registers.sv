@@ -499,9 +499,7 @@ module calibration_registers (
   end
 
   // grid access through the rectifier, held on cal_grid_req until cal_grid_done
-  // it is also refused here while the rectifier is held in reset, which would
-  // never answer and would lock the bus against the write that ends the reset,
-  // and while a memory test owns the macros
+  // a memory test owns the macros, so the access is answered here while it runs
   logic grid_access;
   logic grid_blocked;
   logic grid_start;
@@ -510,7 +508,7 @@ module calibration_registers (
   logic grid_request_clk;
 
   assign grid_access = access && grid_address;
-  assign grid_blocked = run || bist_busy || control_core_reset || core_reset;
+  assign grid_blocked = bist_busy;
   assign grid_start = grid_access && !grid_blocked;
   assign grid_refused_here = grid_access && grid_blocked;
   assign grid_finished = cal_grid_req && cal_grid_done;

@@ -32,10 +32,15 @@ module mbist_collar (
   // command register at the macro
   // A_BIST_EN follows bist_active one cycle late, and the controller keeps
   // op_valid low in the first and last cycle of bist_active, so the macro
-  // is idle on the edges either side of each A_BIST_EN change
+  // is idle on the edges either side of each A_BIST_EN change. A_BIST_EN has
+  // no reset of its own: a reset clears the command at once and bist_active
+  // with it, and A_BIST_EN falls on the next edge, after an idle one
+  always_ff @(posedge clk) begin
+    bist_enable <= bist_active;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      bist_enable <= 1'b0;
       bist_men <= 1'b0;
       bist_wen <= 1'b0;
       bist_ren <= 1'b0;
@@ -43,7 +48,6 @@ module mbist_collar (
       background_even <= 1'b0;
       background_odd <= 1'b0;
     end else begin
-      bist_enable <= bist_active;
       bist_men <= op_valid;
       bist_wen <= op_write;
       bist_ren <= ~op_write;

@@ -1,6 +1,9 @@
 module rectifier (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             cal_rst_n,
+  input  logic             core_reset,
+  input  logic             link_reset,
 
   input  logic             record_valid,
   input  logic [31:0]      record_data,
@@ -49,10 +52,15 @@ module rectifier (
   logic        input_load;
   logic [3:0]  outstanding;
 
+  logic        record_taken;
+
+  // a link reset clears the fifo's read side with no clock edge, so the record is
+  // not looked at from the cycle the reset bit is written
   assign issue = input_valid && outstanding < 4'(OUTPUT_DEPTH);
   assign peak_read = issue && input_kind == KIND_PEAK;
   assign input_load = !input_valid || issue;
-  assign record_ready = input_load && run && !flush_pending;
+  assign record_ready = input_load && run && !flush_pending && !link_reset;
+  assign record_taken = record_valid && record_ready;
 
   // a flush enters as an end-of-frame marker behind the records already taken
   always_ff @(posedge clk or negedge rst_n) begin
@@ -65,19 +73,18 @@ module rectifier (
       flush_pending <= 1'b0;
     end else begin
       if (input_load) begin
-        if (flush_pending) begin
-          input_valid <= 1'b1;
-          input_kind <= KIND_END;
-          input_camera <= 1'b0;
-          input_column <= '0;
-          input_row <= '0;
-        end else begin
-          input_valid <= record_valid && run;
-          input_kind <= record_data[31:30];
-          input_camera <= record_data[29];
-          input_column <= record_data[26:16];
-          input_row <= record_data[15:0];
-        end
+        input_valid <= flush_pending || record_taken;
+      end
+      if (input_load && flush_pending) begin
+        input_kind <= KIND_END;
+        input_camera <= 1'b0;
+        input_column <= '0;
+        input_row <= '0;
+      end else if (record_taken) begin
+        input_kind <= record_data[31:30];
+        input_camera <= record_data[29];
+        input_column <= record_data[26:16];
+        input_row <= record_data[15:0];
       end
       if (flush) begin
         flush_pending <= 1'b1;
@@ -126,9 +133,12 @@ module rectifier (
 
   assign cal_macro = {cal_grid_addr[10], cal_grid_addr[5], cal_grid_addr[0]};
   assign cal_bank_addr = {cal_grid_addr[9:6], cal_grid_addr[4:1]};
+  // the calibration access stays out of a core reset, so the grids can be
+  // written and read while the pipeline is held. the peak read is cleared by that
+  // reset with no clock edge, so it is ignored from the cycle the reset bit is written
   assign cal_take = cal_grid_req && !cal_busy && !cal_grid_done;
   assign cal_refuse = cal_take && cal_grid_write && run;
-  assign cal_access = cal_take && !cal_refuse && !peak_read;
+  assign cal_access = cal_take && !cal_refuse && !(peak_read && !core_reset);
 
   always_comb begin
     for (int macro = 0; macro < 8; macro++) begin
@@ -144,8 +154,8 @@ module rectifier (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge cal_rst_n) begin
+    if (!cal_rst_n) begin
       cal_busy <= 1'b0;
       cal_read_delay <= '0;
       cal_read_macro <= '0;

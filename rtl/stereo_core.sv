@@ -148,6 +148,8 @@ module stereo_core #(
   logic [63:0] point_data;
   logic        point_ready;
   logic [4:0]  host_write_level;
+  logic        host_write_ready;
+  logic        host_write_valid;
   logic        point;
   logic        host_read_valid;
   logic [63:0] host_read_data;
@@ -159,6 +161,19 @@ module stereo_core #(
   logic matcher_idle;
   logic triangulator_idle;
   logic pipeline_idle;
+
+  // status of the pipeline and the fifos as the registers see it
+  logic core_mask;
+  logic link_mask;
+  logic pipeline_idle_seen;
+  logic frame_open_seen;
+  logic [1:0] drop_full_seen;
+  logic drop_range_seen;
+  logic left_peak_seen;
+  logic point_seen;
+  logic commit_apply_seen;
+  logic overflow_seen;
+  logic framing_seen;
 
   // memories, macro m as numbered in the grid and ring tables
   logic [7:0]        grid_req;
@@ -215,6 +230,27 @@ module stereo_core #(
     .link_flush      (link_flush),
     .link_run        (link_run)
   );
+
+  // soft reset masks
+  // CONTROL.CORE_RESET and LINK_RESET clear their flops through the reset
+  // synchronizers with no clock edge. registers outside that reset ignore those
+  // flops from the edge the bit is set until two edges after it falls, and by
+  // then the flops are held, so no path through a clear pin is ever sampled
+  logic [1:0] core_reset_after;
+  logic [1:0] link_reset_after;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      core_reset_after <= 2'b00;
+      link_reset_after <= 2'b00;
+    end else begin
+      core_reset_after <= {core_reset_after[0], core_reset};
+      link_reset_after <= {link_reset_after[0], link_reset};
+    end
+  end
+
+  assign core_mask = core_reset || (core_reset_after != 2'b00);
+  assign link_mask = link_reset || (link_reset_after != 2'b00);
 
   // scan enable, one tree per pad clock, built and connected to the scan flops by the flow
   logic core_scan_enable;
@@ -303,11 +339,16 @@ module stereo_core #(
 
   assign overflow_event = link_event_synced[0] ^ link_event_seen[0];
   assign framing_event = link_event_synced[1] ^ link_event_seen[1];
+  assign overflow_seen = overflow_event && !link_mask && !core_mask;
+  assign framing_seen = framing_event && !link_mask && !core_mask;
 
   // rectification and filing
   rectifier u_rectifier (
     .clk              (core_clk),
     .rst_n            (pipe_rst_n),
+    .cal_rst_n        (core_rst_n),
+    .core_reset       (core_mask),
+    .link_reset       (link_mask),
     .record_valid     (record_valid),
     .record_data      (record_data),
     .record_ready     (record_ready),
@@ -470,6 +511,7 @@ module stereo_core #(
   triangulator u_triangulator (
     .clk           (core_clk),
     .rst_n         (pipe_rst_n),
+    .scan_enable   (core_scan_enable),
     .match_valid   (match_valid),
     .match_u_left  (match_u_left),
     .match_v_left  (match_v_left),
@@ -490,6 +532,19 @@ module stereo_core #(
 
   assign pipeline_idle = rectifier_idle & tracker_idle & matcher_idle & triangulator_idle;
 
+  // a point leaves only while the host fifo's write side is out of a link reset
+  assign point_ready = host_write_ready && !link_mask;
+  assign host_write_valid = point_valid && !link_mask;
+
+  // pipeline events and status, held still while a core reset clears them
+  assign pipeline_idle_seen = pipeline_idle || core_mask;
+  assign frame_open_seen = frame_open && !core_mask;
+  assign drop_full_seen = drop_full & {2{!core_mask}};
+  assign drop_range_seen = drop_range && !core_mask;
+  assign left_peak_seen = left_peak && !core_mask;
+  assign point_seen = point && !core_mask;
+  assign commit_apply_seen = commit_apply && !core_mask;
+
   // host output
   async_fifo #(
     .WIDTH (64),
@@ -497,9 +552,9 @@ module stereo_core #(
   ) u_host_fifo (
     .write_clk   (core_clk),
     .write_rst_n (fifo_core_rst_n),
-    .write_valid (point_valid),
+    .write_valid (host_write_valid),
     .write_data  (point_data),
-    .write_ready (point_ready),
+    .write_ready (host_write_ready),
     .write_level (host_write_level),
     .read_clk    (link_clk),
     .read_rst_n  (fifo_link_rst_n),
@@ -547,7 +602,7 @@ module stereo_core #(
     .reg_ack          (reg_ack),
     .reg_rdata        (reg_rdata),
     .commit_pending   (commit_pending),
-    .commit_apply     (commit_apply),
+    .commit_apply     (commit_apply_seen),
     .plane_a          (plane_a),
     .plane_b          (plane_b),
     .plane_c          (plane_c),
@@ -570,15 +625,15 @@ module stereo_core #(
     .cal_grid_done    (cal_grid_done),
     .cal_grid_refused (cal_grid_refused),
     .cal_grid_rdata   (cal_grid_rdata),
-    .pipeline_idle    (pipeline_idle),
-    .frame_open       (frame_open),
+    .pipeline_idle    (pipeline_idle_seen),
+    .frame_open       (frame_open_seen),
     .bist_busy        (mbist_busy),
-    .link_overflow    (overflow_event),
-    .framing_error    (framing_event),
-    .drop_full        (drop_full),
-    .drop_range       (drop_range),
-    .left_peak        (left_peak),
-    .point            (point),
+    .link_overflow    (overflow_seen),
+    .framing_error    (framing_seen),
+    .drop_full        (drop_full_seen),
+    .drop_range       (drop_range_seen),
+    .left_peak        (left_peak_seen),
+    .point            (point_seen),
     .pipeline_clear   (mbist_pipeline_clear),
     .cal_invalid      (mbist_cal_invalid),
     .irq              (irq)
@@ -607,7 +662,7 @@ module stereo_core #(
     .start_request  (mbist_start_request),
     .start_ack      (mbist_start_ack),
     .run            (run),
-    .pipeline_idle  (pipeline_idle),
+    .pipeline_idle  (pipeline_idle_seen),
     .bist_active    (bist_active),
     .op_valid       (op_valid),
     .op_write       (op_write),

@@ -1,6 +1,7 @@
 module triangulator (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_enable,
 
   input  logic        match_valid,
   input  logic [15:0] match_u_left,
@@ -26,6 +27,7 @@ module triangulator (
   localparam int DIVIDE_STAGES = 8;
   localparam int FIFO_DEPTH = 16;
   localparam int MATCH_CREDIT = 4;
+  localparam int SLOTS = DIVIDE_STAGES + 4;
 
   // calibration inputs are read at whichever stage needs them, because a commit
   // is applied only while the triangulator is idle
@@ -47,7 +49,41 @@ module triangulator (
   logic signed [16:0] stage_y_offset       [0:DIVIDE_STAGES];
   logic [10:0]        stage_bin            [0:DIVIDE_STAGES];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic               product_valid;
+  logic               sum_valid;
+
+  // elastic pipeline
+  // a point waits at the output while the host fifo takes none, which happens only
+  // while a link reset holds the fifo's write side. a stage then loads only while
+  // it is empty or its content moves on, so the matches still in flight close up
+  // behind the waiting point and none is lost
+  logic [SLOTS-1:0] slot_valid;
+  logic [SLOTS-1:0] slot_load;
+  logic [SLOTS-1:0] slot_clk;
+
+  for (genvar stage = 0; stage <= DIVIDE_STAGES; stage++) begin : divide_slot
+    assign slot_valid[stage] = stage_valid[stage];
+  end
+
+  assign slot_valid[SLOTS-3] = product_valid;
+  assign slot_valid[SLOTS-2] = sum_valid;
+  assign slot_valid[SLOTS-1] = point_valid;
+  assign slot_load[SLOTS-1] = !point_valid || point_ready;
+
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : slot_gate
+    if (slot < SLOTS - 1) begin : inner
+      assign slot_load[slot] = !slot_valid[slot] || slot_load[slot + 1];
+    end
+
+    clock_gate gate (
+      .clk         (clk),
+      .enable      (slot_load[slot]),
+      .test_enable (scan_enable || !rst_n),
+      .gated_clk   (slot_clk[slot])
+    );
+  end
+
+  always_ff @(posedge slot_clk[0] or negedge rst_n) begin
     if (!rst_n) begin
       stage_valid[0] <= 1'b0;
     end else begin
@@ -55,7 +91,7 @@ module triangulator (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge slot_clk[0]) begin
     stage_saturate[0] <= disparity_saturates;
     stage_divisor[0] <= disparity[15:0];
     stage_divisor_triple[0] <= {1'b0, match_v_left, 1'b0} + {2'b00, match_v_left}
@@ -111,7 +147,7 @@ module triangulator (
       end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge slot_clk[stage + 1] or negedge rst_n) begin
       if (!rst_n) begin
         stage_valid[stage + 1] <= 1'b0;
       end else begin
@@ -119,7 +155,7 @@ module triangulator (
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge slot_clk[stage + 1]) begin
       stage_saturate[stage + 1] <= stage_saturate[stage];
       stage_divisor[stage + 1] <= stage_divisor[stage];
       stage_divisor_triple[stage + 1] <= stage_divisor_triple[stage];
@@ -137,7 +173,6 @@ module triangulator (
 
   assign depth = stage_quotient[DIVIDE_STAGES];
 
-  logic               product_valid;
   logic [15:0]        product_depth;
   logic [10:0]        product_bin;
   logic signed [25:0] product_x_low;
@@ -145,7 +180,7 @@ module triangulator (
   logic signed [25:0] product_y_low;
   logic signed [25:0] product_y_high;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge slot_clk[SLOTS-3] or negedge rst_n) begin
     if (!rst_n) begin
       product_valid <= 1'b0;
     end else begin
@@ -153,7 +188,7 @@ module triangulator (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge slot_clk[SLOTS-3]) begin
     product_depth <= depth;
     product_bin <= stage_bin[DIVIDE_STAGES];
     product_x_low <= stage_x_offset[DIVIDE_STAGES] * $signed({1'b0, depth[7:0]});
@@ -163,13 +198,12 @@ module triangulator (
   end
 
   // full products, 34 bits signed
-  logic               sum_valid;
   logic [15:0]        sum_depth;
   logic [10:0]        sum_bin;
   logic signed [33:0] sum_x;
   logic signed [33:0] sum_y;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge slot_clk[SLOTS-2] or negedge rst_n) begin
     if (!rst_n) begin
       sum_valid <= 1'b0;
     end else begin
@@ -177,7 +211,7 @@ module triangulator (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge slot_clk[SLOTS-2]) begin
     sum_depth <= product_depth;
     sum_bin <= product_bin;
     sum_x <= 34'(product_x_low) + (34'(product_x_high) <<< 8);
@@ -211,7 +245,7 @@ module triangulator (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge slot_clk[SLOTS-1] or negedge rst_n) begin
     if (!rst_n) begin
       point_valid <= 1'b0;
     end else begin
@@ -219,27 +253,25 @@ module triangulator (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge slot_clk[SLOTS-1]) begin
     point_data <= {5'd0, sum_bin, sum_depth, clamped_y, clamped_x};
   end
 
-  // the credit keeps point_ready high for every point, except while the fifo is
-  // held in reset, where the point is dropped with the rest of the fifo
   assign point = point_valid && point_ready;
 
   // match credit
-  // the pipeline never stalls, so a match is taken only against room already free in
-  // the host fifo: points in flight plus the fifo level, plus this cycle's write
-  // because the level shows it one cycle later, must leave room for four more
+  // a match is taken only against room already free in the host fifo: points in
+  // flight plus the fifo level, plus this cycle's write because the level shows it
+  // one cycle later, must leave room for four more
   logic [4:0] outstanding;
   logic [4:0] outstanding_next;
   logic [5:0] committed;
 
   always_comb begin
     outstanding_next = outstanding;
-    if (match_valid && !point_valid) begin
+    if (match_valid && !point) begin
       outstanding_next = outstanding + 5'd1;
-    end else if (!match_valid && point_valid) begin
+    end else if (!match_valid && point) begin
       outstanding_next = outstanding - 5'd1;
     end
   end

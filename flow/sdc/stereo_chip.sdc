@@ -156,6 +156,11 @@ set reset_clears [get_pins -hierarchical *stages*/RESET_B]
 # synchronized release by one cycle, which is the synchronizer's purpose.
 # The bench's bound check reset_release_on_reset_values fails any release of
 # a clear while the stages hold other than their reset values.
+# A soft reset then reaches its flops through their clear pins, which the
+# timer does not follow. Registers that stay out of that reset read those
+# flops only through masks that are set from the edge that writes the reset
+# bit, so no path through a clear pin is sampled. The bench check
+# soft_reset_mask_check fails a soft reset that lands without its mask.
 set_max_delay $crossing_bound -ignore_clock_latency -to $reset_clears
 # no removal check on a synchronizer's clear
 set_false_path -hold -to $reset_clears

@@ -76,6 +76,17 @@ module exception_fault;
         stereo_chip_tb.host_ready_mode = stereo_chip_tb.READY_ALWAYS;
       end
 
+      // the masks held low, so a soft reset reaches registers outside it unmasked
+      "link_mask_off": force stereo_chip_tb.dut.u_core.link_mask = 1'b0;
+
+      "core_mask_off": force stereo_chip_tb.dut.u_core.core_mask = 1'b0;
+
+      // the triangulator's first stage held for the rest of the run once traffic starts
+      "head_held": begin
+        wait (stereo_chip_tb.dut.u_core.u_triangulator.match_valid === 1'b1);
+        force stereo_chip_tb.dut.u_core.u_triangulator.slot_load[0] = 1'b0;
+      end
+
       "": ;
       default: $error("exception fault: unknown fault %s", fault);
     endcase

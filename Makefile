@@ -4,7 +4,7 @@ CONFIG := signoff/stereo_chip.toml
 
 .PHONY: all test bench mutants early check-floorplan ci signoff clean
 .PHONY: place-ci early-ci check-floorplan-ci check-floorplan-bad insertion-delay
-.PHONY: insertion-delay-bad exception-checks-bad window-turnover-bad cal-done-bad reset-xcheck reset-xcheck-bad scan-shift scan-shift-bad layout final-checks power-checks-bad gds-finish-bad loc-pattern loc-pattern-bad loc-gate-pattern loc-gate-pattern-bad loc-gate-pattern-start fill-coupling fill-coupling-bad mutant-proofs
+.PHONY: insertion-delay-bad insertion-delay-fill insertion-delay-fill-bad exception-checks-bad window-turnover-bad cal-done-bad reset-xcheck reset-xcheck-bad scan-shift scan-shift-bad layout final-checks power-checks-bad gds-finish-bad loc-pattern loc-pattern-bad loc-gate-pattern loc-gate-pattern-bad fill-coupling fill-coupling-bad mutant-proofs
 .PHONY: pad-table pad-table-bad
 
 all: place-image
@@ -83,10 +83,6 @@ loc-gate-pattern-bad:
 	LOC_GATE_PATTERN_ODB=$(LOC_GATE_ODB) SCAN_CHAINS_FILE=$(FLOW_RESULTS)/scan_chains.txt bash tests/cases/loc_gate_pattern_test_mode.sh
 	LOC_GATE_PATTERN_ODB=$(LOC_GATE_ODB) SCAN_CHAINS_FILE=$(FLOW_RESULTS)/scan_chains.txt bash tests/cases/loc_gate_pattern_bad_input.sh
 
-# the same check must fail on the ECO's start layout
-loc-gate-pattern-start:
-	bash tests/cases/loc_gate_pattern_start_layout.sh $(START_ODB) $(START_RESULTS)/scan_chains.txt
-
 # insertion delay from the clock pads, one corner a session, after the tree
 insertion-delay: cts
 	INSERTION_ODB=$(FLOW_RESULTS)/4_cts.odb $(OPENROAD_BATCH) scripts/insertion_delay.tcl
@@ -100,11 +96,8 @@ check-floorplan-ci: check-floorplan check-floorplan-bad
 ci: test place-ci early-ci check-floorplan-ci
 
 # the layout from the placement: trees, routes, hold ECO, final database and GDS
-# This checkout's RTL is synthesized for the equivalence check, and its
-# layout is the metal-only ECO on release 1.0.1's, built from that release's
-# commit (flow/eco.mk).
-layout: synth
-	$(MAKE) metal-eco gds-finish handoff
+layout: place
+	$(MAKE) cts grt route eco pad-straps final gds-finish handoff
 
 FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
 FINAL_NETLIST = $(FLOW_RESULTS)/6_final.v
@@ -123,9 +116,8 @@ final-checks:
 	python3 scripts/ir_per_rail.py $(SIGNOFF_OUT)
 	python3 scripts/current_density.py $(SIGNOFF_OUT)
 	$(MAKE) loc-gate-pattern
-	$(MAKE) loc-gate-pattern-start
-	$(MAKE) eco-xor
 	$(MAKE) fill-coupling
+	$(MAKE) insertion-delay-fill
 
 # the drawn metal fill extracted as grounded metal, and each mode timed with it
 fill-coupling:
@@ -133,6 +125,19 @@ fill-coupling:
 
 fill-coupling-bad:
 	bash tests/cases/fill_coupling_bad_input.sh $(SIGNOFF_OUT) $(FINAL_ODB) $(SEALED_GDS)
+
+# insertion delay at the slow corner on the extraction with the drawn fill
+FILL_PARASITICS = build/fill_coupling/with_fill
+
+insertion-delay-fill:
+	mkdir -p $(FILL_PARASITICS)
+	cp build/fill_coupling/fill_slow_1p08V_125C.spef $(FILL_PARASITICS)/slow_1p08V_125C.spef
+	INSERTION_ODB=$(FINAL_ODB) INSERTION_SPEF_DIR=$(FILL_PARASITICS) INSERTION_CORNERS=slow \
+	  $(OPENROAD_BATCH) scripts/insertion_delay.tcl
+
+insertion-delay-fill-bad:
+	INSERTION_ODB=$(FINAL_ODB) INSERTION_SPEF_DIR=$(FILL_PARASITICS) \
+	  bash tests/cases/insertion_delay_tight_limit.sh
 
 # the final insertion check must fail without the sign-off extraction
 insertion-delay-bad:

@@ -64,8 +64,6 @@ include $(FLOW_DIR)/handoff.mk
 
 include $(FLOW_DIR)/final.mk
 
-include $(FLOW_DIR)/eco.mk
-
 # routed layout picture
 layout-image:
 	LAYOUT_ODB=$(FLOW_RESULTS)/6_final.odb LAYOUT_IMAGE=$(FLOW_WORK)/layout.png \

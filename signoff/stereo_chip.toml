@@ -7,12 +7,6 @@ synth = "build/flow/results/ihp-sg13g2/stereo_chip/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/stereo_chip/base/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/stereo_chip/base/6_final_sealed.gds"
 
-# release 1.1 is a metal-only ECO on the layout of release 1.0.1, which make
-# builds from that release's commit
-[frozen]
-start = "build/start/build/flow/results/ihp-sg13g2/stereo_chip/base/6_final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "base_layers"]
-
 # own model: the kit's needs a define, and the bench injects macro faults through it
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"

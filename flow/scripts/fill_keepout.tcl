@@ -2,7 +2,8 @@
 # of each path whose setup slack at the slow corner is under
 # FILL_KEEPOUT_SLACK on the extracted wires. Fill at its normal spacing
 # added 11% to the wire capacitance and took 0.47 ns from the worst setup
-# path of run repeat-1, and 0.2 ns of insertion delay.
+# path of run repeat-1, and 0.2 ns of insertion delay. Each line gives the
+# class (clock or data), the layer number and the box.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 set block [ord::get_db_block]
@@ -16,7 +17,7 @@ source [file join [file dirname [info script]] host_port_repair.tcl]
 set critical [dict create]
 foreach net [$block getNets] {
   if { [$net getSigType] == "CLOCK" } {
-    dict set critical [$net getName] $net
+    dict set critical [$net getName] [list clock $net]
   }
 }
 set clock_nets [dict size $critical]
@@ -31,8 +32,8 @@ foreach path $paths {
       continue
     }
     set net [sta::sta_to_db_net $net]
-    if { $net != "NULL" && ![$net isSpecial] } {
-      dict set critical [$net getName] $net
+    if { $net != "NULL" && ![$net isSpecial] && ![dict exists $critical [$net getName]] } {
+      dict set critical [$net getName] [list data $net]
     }
   }
 }
@@ -43,7 +44,8 @@ puts [format "Fill keep-out: %d clock nets and %d nets on %d paths under %.2f ns
 set layers {Metal1 8 Metal2 10 Metal3 30 Metal4 50 Metal5 67}
 set file [open $::env(RESULTS_DIR)/fill_keepout.txt w]
 set count 0
-foreach net [dict values $critical] {
+foreach entry [dict values $critical] {
+  lassign $entry kind net
   set wire [$net getWire]
   if { $wire == "NULL" } {
     continue
@@ -66,7 +68,7 @@ foreach net [dict values $critical] {
       }
       foreach layer $shape_layers {
         if { [dict exists $layers $layer] } {
-          puts $file "[dict get $layers $layer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]"
+          puts $file "$kind [dict get $layers $layer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]"
           incr count
         }
       }

@@ -151,32 +151,41 @@ staging = layout.create_cell("stereo_chip_fill_staging")
 placeholder = layout.create_cell("stereo_chip_fill_placeholder")
 # critical wires
 # Fill at the normal spacing added 11% to the wire capacitance in run
-# repeat-1, so it keeps 2 um from the wires of clock nets and setup-critical
-# nets on their own layer and 1 um from them on the layers above and below.
+# repeat-1. It keeps 2 um from clock wires on their own layer and 1 um on the
+# layers above and below, since the insertion delay has little margin, and
+# 1 um from setup-critical data wires on their own layer. Keeping 2 um and the
+# adjacent layers around the data wires too left Metal2 to Metal4 under the
+# density rules in run release-1.0.1.
+keepout_distances = {"clock": (2.0, 1.0), "data": (1.0, 0.0)}
 critical = {}
 if keepout_file:
     boxes = {}
     with open(keepout_file) as stream:
         for line_number, line in enumerate(stream, 1):
             fields = line.split()
-            if len(fields) != 5 or not all(field.lstrip("-").isdigit() for field in fields):
+            if (len(fields) != 6 or fields[0] not in keepout_distances
+                    or not all(field.lstrip("-").isdigit() for field in fields[1:])):
                 raise SystemExit(f"gds_finish: {keepout_file}:{line_number}: cannot read {line.strip()!r}")
-            number, left, bottom, right, top_edge = (int(field) for field in fields)
-            boxes.setdefault(number, []).append(pya.Box(left, bottom, right, top_edge))
+            number, left, bottom, right, top_edge = (int(field) for field in fields[1:])
+            boxes.setdefault((fields[0], number), []).append(pya.Box(left, bottom, right, top_edge))
     if not boxes:
         raise SystemExit(f"gds_finish: {keepout_file} lists no wire")
-    critical = {number: pya.Region(items).merged() for number, items in boxes.items()}
-    report(f"keep-out: {sum(len(items) for items in boxes.values())} critical wire shapes")
+    critical = {key: pya.Region(items).merged() for key, items in boxes.items()}
+    for kind in keepout_distances:
+        count = sum(len(items) for key, items in boxes.items() if key[0] == kind)
+        report(f"keep-out: {count} {kind} wire shapes")
 metal_order = [8, 10, 30, 50, 67, 126, 134]
 
 
 def critical_keepout(number, window):
     region = pya.Region()
     index = metal_order.index(number)
-    for other, distance in ((number, 2.0), (metal_order[index - 1] if index > 0 else None, 1.0),
-                            (metal_order[index + 1] if index + 1 < len(metal_order) else None, 1.0)):
-        if other in critical:
-            region += (critical[other] & pya.Region(window)).sized(um(distance))
+    below = metal_order[index - 1] if index > 0 else None
+    above = metal_order[index + 1] if index + 1 < len(metal_order) else None
+    for kind, (same, adjacent) in keepout_distances.items():
+        for other, distance in ((number, same), (below, adjacent), (above, adjacent)):
+            if distance > 0 and (kind, other) in critical:
+                region += (critical[(kind, other)] & pya.Region(window)).sized(um(distance))
     return region
 
 

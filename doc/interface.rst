@@ -351,11 +351,11 @@ Flow control
 ``link_hold`` is driven from a ``link_clk`` register and is asynchronous to the FPGA, which
 synchronizes it. After ``link_hold`` rises, the FPGA may send at most 12 more beats with
 ``link_valid`` high (6 records), counted from the first rising edge of ``link_clk`` at which
-``link_hold`` is high at the pin. An FPGA that stops within 12 ``link_clk`` cycles of that edge
-meets this at any data rate. A record that finds the FIFO full is dropped and sets
-STATUS.LINK_OVERFLOW. The FPGA may send again from the first rising edge at which ``link_hold`` is
-low at the pin. While CONTROL.RUN is 0 the chip takes no record from the FIFO, and records already
-in it wait.
+``link_hold`` is high at the pin, the beat sampled at that edge not included. An FPGA that stops
+within 12 ``link_clk`` cycles of that edge meets this at any data rate. A record that finds the FIFO
+full is dropped and sets STATUS.LINK_OVERFLOW. The FPGA may send again from the first rising edge at
+which ``link_hold`` is low at the pin. While CONTROL.RUN is 0 the chip takes no record from the
+FIFO, and records already in it wait.
 
 
 Host port
@@ -395,10 +395,10 @@ Handshake
 ``host_clk`` is ``link_clk`` forwarded at the east pads, and the host times its inputs and outputs
 against it. A word is taken on a rising edge of ``host_clk`` at which ``host_valid`` and
 ``host_ready`` are both high. While ``host_valid`` is high and the word has not been taken,
-``host_data`` and ``host_last`` stay unchanged. ``host_valid`` may stay high across consecutive
-words, so a word can be taken on every edge. The host may change ``host_ready`` on any edge, within
-its budget. A point is never split except by a reset, after which the next word sent is w0 of a
-whole point.
+``host_valid`` stays high and ``host_data`` and ``host_last`` stay unchanged, except at a reset.
+``host_valid`` may stay high across consecutive words, so a word can be taken on every edge. The
+host may change ``host_ready`` on any edge, within its budget. A point is never split except by a
+reset, after which the next word sent is w0 of a whole point.
 
 
 SPI target
@@ -406,7 +406,8 @@ SPI target
 
 The target uses SPI mode 0 (clock idle low, data sampled on the rising edge), most significant bit
 first. Its pins are sampled on ``core_clk`` through synchronizers. It is the only target on the
-bus, so ``spi_miso`` is driven at all times and is 0 while ``spi_cs_n`` is high.
+bus, so ``spi_miso`` is driven at all times and is 0 from the third rising edge of ``core_clk``
+after ``spi_cs_n`` rises until ``spi_cs_n`` falls.
 
 Transactions
 ------------
@@ -415,7 +416,8 @@ A transaction starts with ``spi_cs_n`` falling and ends with it rising, which al
 target's state.
 
 * Write: the command byte 0x02, a 16-bit word address, then 32-bit data words. Each word is written
-  when its 32nd bit arrives, and the address then increments. An incomplete word is discarded.
+  when its 32nd bit arrives, and the address then increments. A write acts on the fourth rising
+  edge of ``core_clk`` after its 32nd rising ``spi_sclk``. An incomplete word is discarded.
 * Read: the command byte 0x03, a 16-bit word address, 8 dummy clocks, then 32-bit data words on
   ``spi_miso``, the address incrementing after each. The value of a word is taken between the last
   address bit (for the first word) or the first bit of the previous word, and the word's own first
@@ -621,7 +623,7 @@ lies in bits 15:0, and bits 31:16 read 0.
        is empty. Bins filed in an open frame and not yet released do not count.
    * - 2
      - FRAME_OPEN
-     - A frame is open.
+     - A frame is open, or has ended and its released windows are not all loaded yet.
    * - 3
      - LINK_OVERFLOW
      - Sticky. A record found the link FIFO full and was dropped.
@@ -837,11 +839,11 @@ in parallel at ``core_clk``::
 
 "up" runs addresses 0 to 255 and "down" 255 to 0. The data background is 0x55555555 for 0 and
 0xAAAAAAAA for 1. A read that miscompares sets its macro's fail flag and, on the macro's first
-miscompare of the run in March order, records the address. A run takes about 2,570 cycles of
-``core_clk`` (19.3 us at 133 MHz). At the end busy falls and done rises, and the core pipeline,
-its bins and both FIFOs are reset as by CONTROL.CORE_RESET. RUN is 0 and CAL_INVALID is 1, and the
-grids and rings hold March data. The results stay readable until the next request reaches the
-core or ``rst_n`` falls.
+miscompare of the run in March order, records the address. In a run, done rises 2,566 cycles of
+``core_clk`` after busy (19.3 us at 133 MHz). Busy then falls, and the core pipeline, its bins and
+both FIFOs are reset as by CONTROL.CORE_RESET. RUN is 0 and CAL_INVALID is 1, and the grids and
+rings hold March data. The results stay readable until the next request reaches the core or
+``rst_n`` falls.
 
 Procedure
 ---------

@@ -273,9 +273,10 @@ the host port, so the host port is exactly saturated when every left peak matche
 
 A saturated link only shows that the chip keeps up, since it measures the link's own rate. The
 workload run therefore feeds full-rate frames and must see ``link_hold`` never asserted and nothing
-dropped. The throughput run feeds columns of 16 left and 4 right peaks, which the link delivers in
-53.2 core cycles against the matcher's 80, honours ``link_hold``, and reports core cycles per left
-peak over whole columns in the steady state, with the first columns and the drain left out.
+dropped. Each workload frame starts after the previous frame's last point has left the host port.
+The throughput run feeds columns of 16 left and 4 right peaks, which the link delivers in 53.2 core
+cycles against the matcher's 80, honours ``link_hold``, and reports core cycles per left peak over
+whole columns in the steady state, with the first columns and the drain left out.
 
 
 Memories
@@ -579,16 +580,15 @@ Memory BIST
 -----------
 
 The controller runs March C- on all twelve macros in parallel at 133 MHz through their BIST ports.
-It issues one operation a cycle, ten operations on each of the 256 addresses, so a run takes about
-2,560 cycles (19.3 us) plus the pipeline. Each collar sits at its macro, registers the shared
-command, compares the read data three cycles later against the expected background, and keeps a
-fail flag and the first failing address. The collar holds the macro idle for one cycle before and
-after every change of ``A_BIST_EN``, as the datasheet requires. The two data backgrounds come from
-two collar registers. Start, busy, done and the results cross to ``jtag_tck`` by a synchronized
-request and acknowledge, and the results are stable from done until the next start. A start is
-taken only while the pipeline is stopped with ``link_hold`` high. After a run the grids and rings
-are invalid and the pipeline state is cleared. The instructions, registers and backgrounds are in
-the interface specification, section JTAG and memory BIST.
+It issues one operation a cycle, ten operations on each of the 256 addresses. Each collar sits at
+its macro, registers the shared command, compares the read data three cycles later against the
+expected background, and keeps a fail flag and the first failing address. The collar holds the macro
+idle for one cycle before and after every change of ``A_BIST_EN``, as the datasheet requires. The
+two data backgrounds come from two collar registers. Start, busy, done and the results cross to
+``jtag_tck`` by a synchronized request and acknowledge, and the results are stable from done until
+the next start. A start is taken only while the pipeline is stopped with ``link_hold`` high. After a
+run the grids and rings are invalid and the pipeline state is cleared. The instructions, registers
+and backgrounds are in the interface specification, section JTAG and memory BIST.
 
 
 Floorplan

@@ -15,7 +15,7 @@ mkdir -p "$build/logs"
 tests=("$@")
 if [ ${#tests[@]} -eq 0 ]; then
   tests=(workload throughput resets backpressure occlusion displacement calibration spi_jtag bist
-         bist_fault ring_reuse link_flush)
+         bist_fault ring_reuse link_flush grid_access)
 fi
 
 # the kit's pad and cell models stand in for the pads and tie cells of the top level
@@ -68,7 +68,7 @@ for test in "${tests[@]}"; do
     failed=$((failed + 1))
   fi
   extra=$(grep -m1 '^FIGURE cycles_per_left_peak' "$log" | awk '{print "cycles_per_left_peak " $3}')
-  printf '%-13s %s  %6.2f s  %8s cycles  %s\n' "$test" "$verdict" "$seconds" "${cycles:-?}" "$extra"
+  printf '%-17s %s  %6.2f s  %8s cycles  %s\n' "$test" "$verdict" "$seconds" "${cycles:-?}" "$extra"
 done
 printf 'runs %.1f s in all, %d failed\n' "$total" "$failed"
 [ "$failed" -eq 0 ]

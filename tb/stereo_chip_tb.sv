@@ -849,7 +849,7 @@ module stereo_chip_tb;
     wait (bench_ready);
     case (test_name)
       "workload", "throughput", "resets", "backpressure", "occlusion", "displacement", "calibration", "spi_jtag", "bist",
-        "bist_fault", "ring_reuse", "link_flush": ;
+        "bist_fault", "ring_reuse", "link_flush", "grid_access": ;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();
@@ -2072,6 +2072,177 @@ module stereo_chip_tb;
       note($sformatf("link_flush: %0d points of the flushed frame drained", position - start_count));
       board.compare("link_flush, frame after the link reset", expected, position, 1);
       check_status("link_flush", 0, STATUS_LINK_OVERFLOW);
+      finish_run();
+    end
+  end
+
+  // grid words as the chip should hold them, by register address
+  bit [31:0] grid_expected[int];
+
+  function automatic int grid_address(int camera, int i, int j);
+    return (camera == LEFT ? ADDR_GRID_LEFT : ADDR_GRID_RIGHT) + 32 * j + i;
+  endfunction
+
+  function automatic void pattern_words(int address, int count, int salt, ref bit [31:0] words[$]);
+    words.delete();
+    for (int k = 0; k < count; k++) words.push_back(32'(32'h9E37_79B9 * (address + k + 1)) ^ 32'(32'h0101_0101 * (salt + 1)));
+  endfunction
+
+  task automatic grid_write(input int address, input bit [31:0] words[$]);
+    spi_write(address, words);
+    foreach (words[k]) grid_expected[address + k] = words[k];
+  endtask
+
+  function automatic void remember_loaded(int camera, int i_first, int i_last, int j_first, int j_last);
+    for (int j = j_first; j <= j_last; j++)
+      for (int i = i_first; i <= i_last; i++) grid_expected[grid_address(camera, i, j)] = model.node_word(camera, i, j);
+  endfunction
+
+  // one line for each transfer, on its first wrong word
+  task automatic grid_check(input string what, input int address, input int count);
+    bit [31:0] words[$];
+    int first_wrong;
+    int wrong;
+    spi_read(address, count, words);
+    first_wrong = -1;
+    wrong = 0;
+    for (int k = 0; k < count; k++) begin
+      if (!grid_expected.exists(address + k)) fail($sformatf("%s: the bench reads grid word 0x%04h, never written", what, address + k));
+      else if (words[k] !== grid_expected[address + k]) begin
+        if (first_wrong < 0) first_wrong = k;
+        wrong++;
+      end
+    end
+    if (wrong > 0)
+      fail($sformatf("%s: grid word 0x%04h reads 0x%08h, expected 0x%08h (%0d of %0d words wrong)", what, address + first_wrong,
+                     words[first_wrong], grid_expected[address + first_wrong], wrong, count));
+  endtask
+
+  // grid reads with RUN at 1, idle and under full-rate traffic, and grid writes during the soft resets
+  initial begin
+    bit [31:0] records[$];
+    bit [63:0] expected[$];
+    bit [31:0] words[$];
+    int soft_resets[3];
+    int run_address[$];
+    int run_length[$];
+    int left_address;
+    int right_address;
+    int refused_address;
+    int columns;
+    int round;
+    int reads_in_traffic;
+    bit streaming;
+    string what;
+    wait (bench_ready);
+    if (test_name == "grid_access") begin
+      watchdog_ns = 2000000.0;
+
+      // a grid write to each grid with RUN at 0 during each soft reset
+      soft_resets = '{CONTROL_CORE_RESET, CONTROL_LINK_RESET, CONTROL_CORE_RESET | CONTROL_LINK_RESET};
+      foreach (soft_resets[k]) begin
+        what = $sformatf("grid_access, CONTROL 0x%02h", soft_resets[k]);
+        left_address = grid_address(LEFT, 4 + 5 * k, 9 + k);
+        right_address = grid_address(RIGHT, 11 + 3 * k, 17 + k);
+        write_control(soft_resets[k]);
+        pattern_words(left_address, 3, k, words);
+        grid_write(left_address, words);
+        pattern_words(right_address, 2, k, words);
+        grid_write(right_address, words);
+        check_status({what, ", grid writes during the reset"}, STATUS_CAL_INVALID | STATUS_PIPELINE_IDLE, 'h7f);
+        grid_check({what, ", during the reset"}, left_address, 3);
+        grid_check({what, ", during the reset"}, right_address, 2);
+        write_control(0);
+        grid_check({what, ", after CONTROL = 0"}, left_address, 3);
+        grid_check({what, ", after CONTROL = 0"}, right_address, 2);
+        spi_write1(ADDR_STATUS, STATUS_GRID_WRITE_REFUSED);
+      end
+
+      // the failing word, runs over all four banks of each grid, and both ends of both grids
+      words.delete();
+      words.push_back('h1234_5678);
+      grid_write(ADDR_GRID_LEFT + 'h42, words);
+      run_address = '{ADDR_GRID_LEFT + 'h42, grid_address(LEFT, 10, 20), grid_address(LEFT, 10, 21), 'h03FE,
+                      grid_address(RIGHT, 7, 5), grid_address(RIGHT, 7, 6), 'h07FC, ADDR_GRID_LEFT};
+      run_length = '{1, 4, 4, 2, 3, 3, 4, 2};
+      for (int k = 1; k < run_address.size(); k++) begin
+        pattern_words(run_address[k], run_length[k], 7, words);
+        grid_write(run_address[k], words);
+      end
+      pattern_words(ADDR_GRID_RIGHT, 2, 8, words);
+      grid_write(ADDR_GRID_RIGHT, words);
+      base_calibration(14);
+      write_calibration(cal);
+      start_running();
+      wait_hold(0, 5000.0);
+      expect_register(ADDR_CONTROL, CONTROL_RUN, "CONTROL before the grid reads");
+      foreach (run_address[k]) grid_check("grid_access, RUN 1 with the link idle", run_address[k], run_length[k]);
+      grid_check("grid_access, RUN 1 with the link idle, across the end of GRID_LEFT", 'h03FE, 4);
+
+      // full-rate frame with grid reads and refused grid writes on nodes that it uses
+      write_control(0);
+      wait_pipeline_idle(20000.0);
+      stim.define_grid(LEFT, 0, 32'h1111, 4, 0, 32'h2222, 24);
+      stim.define_grid(RIGHT, 0, 32'h1111, 4, 0, 32'h3333, 24);
+      load_grid(LEFT, 0, 4, 0, 2);
+      load_grid(RIGHT, 0, 4, 0, 2);
+      remember_loaded(LEFT, 0, 4, 0, 2);
+      remember_loaded(RIGHT, 0, 4, 0, 2);
+      write_control(CONTROL_RUN);
+      wait_hold(0, 5000.0);
+      for (int j = 0; j < 3; j++) begin
+        run_address.push_back(grid_address(LEFT, 0, j));
+        run_length.push_back(5);
+        run_address.push_back(grid_address(RIGHT, 0, j));
+        run_length.push_back(5);
+      end
+      columns = 200;
+      stim.clear();
+      stim.add_pair_columns(cal, 0, columns - 1, 15, 1, 1, 0);
+      stim.frame_records(0, columns - 1, ORDER_MIXED, 1, 1, records);
+      model.predict(records, cal, expected);
+      note($sformatf("grid_access: %0d records, %0d points expected", records.size(), expected.size()));
+      host_ready_mode = READY_ALWAYS;
+      streaming = 1;
+      reads_in_traffic = 0;
+      fork
+        begin
+          send_records(records, 0);
+          wait_link_sent(400000.0);
+          streaming = 0;
+        end
+        begin
+          round = 0;
+          while (streaming) begin
+            if (round == 3 || round == 8) begin
+              refused_address = round == 3 ? grid_address(LEFT, 1, 1) : grid_address(RIGHT, 2, 1);
+              spi_write1(refused_address, ~grid_expected[refused_address]);
+              check_status($sformatf("grid_access, grid write to 0x%04h with RUN 1 while records stream", refused_address),
+                           STATUS_GRID_WRITE_REFUSED, STATUS_GRID_WRITE_REFUSED);
+              spi_write1(ADDR_STATUS, STATUS_GRID_WRITE_REFUSED);
+              grid_check("grid_access, after a refused write while records stream", refused_address, 1);
+            end else grid_check("grid_access, RUN 1 while records stream", run_address[round % run_address.size()],
+                                run_length[round % run_address.size()]);
+            if (streaming) reads_in_traffic++;
+            round++;
+          end
+        end
+      join
+      note($sformatf("grid_access: %0d grid transfers ended while records were still queued", reads_in_traffic));
+      if (reads_in_traffic < 8) fail("grid_access: the frame is too short for the grid reads");
+      wait_points(expected.size(), 200000.0);
+      wait_quiet(2000.0, 20000.0);
+      board.compare("grid_access, frame under grid reads and refused grid writes", expected, 0, 1);
+      check_counters("grid_access", expected.size());
+
+      // reads with RUN at 1 during a core reset, and with RUN back at 0
+      write_control(CONTROL_RUN | CONTROL_CORE_RESET);
+      grid_check("grid_access, RUN 1 during CORE_RESET", grid_address(LEFT, 0, 1), 5);
+      grid_check("grid_access, RUN 1 during CORE_RESET", grid_address(RIGHT, 7, 5), 3);
+      write_control(CONTROL_RUN);
+      write_control(0);
+      grid_check("grid_access, RUN 0 after the traffic", 'h03FE, 4);
+      check_status("grid_access", 0, STATUS_LINK_OVERFLOW | STATUS_FRAMING_ERROR | STATUS_GRID_WRITE_REFUSED);
       finish_run();
     end
   end

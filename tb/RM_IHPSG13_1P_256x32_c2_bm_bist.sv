@@ -103,13 +103,22 @@ module RM_IHPSG13_1P_256x32_c2_bm_bist (
     logic enable_any;
     logic [31:0] stored;
     logic illegal;
+    string access_edges;
+    logic bist_enable_changed;
     enable_any = A_MEN | A_BIST_MEN;
     illegal = 0;
 
     // no access one cycle either side of a change of A_BIST_EN
-    if (history_valid && !$isunknown({A_BIST_EN, previous_bist_enable}) && A_BIST_EN != previous_bist_enable) begin
+    // Icarus 13 misjudges $isunknown of this concatenation, so the change is spelled out
+    bist_enable_changed = (previous_bist_enable === 1'b0 && A_BIST_EN === 1'b1) ||
+                          (previous_bist_enable === 1'b1 && A_BIST_EN === 1'b0);
+    if (history_valid && bist_enable_changed) begin
       if (previous_enable_any === 1'b1 || enable_any === 1'b1) begin
-        $error("%s: access within one cycle of an A_BIST_EN change", instance_path);
+        if (previous_enable_any !== 1'b1) access_edges = "after";
+        else if (enable_any !== 1'b1) access_edges = "before";
+        else access_edges = "before and after";
+        $error("%s: access within one cycle of an A_BIST_EN change (%b to %b, access on the edge %s it)", instance_path,
+               previous_bist_enable, A_BIST_EN, access_edges);
         illegal = 1;
       end
     end

@@ -3,6 +3,7 @@ module stereo_chip_tb;
   import stereo_stimulus_pkg::*;
 
   logic core_clk = 0;
+  bit core_clock_stopped = 0;
   logic link_clk = 0;
   logic jtag_tck = 0;
   logic rst_n = 0;
@@ -132,6 +133,9 @@ module stereo_chip_tb;
       #(core_period_ns * 0.5ns);
       core_clk = 0;
       #(core_period_ns * 0.5ns);
+
+      // a test may hold the clock low
+      if (core_clock_stopped) wait (!core_clock_stopped);
     end
   end
 
@@ -849,7 +853,7 @@ module stereo_chip_tb;
     wait (bench_ready);
     case (test_name)
       "workload", "throughput", "resets", "backpressure", "occlusion", "displacement", "calibration", "spi_jtag", "bist",
-        "bist_fault", "ring_reuse", "link_flush", "grid_access": ;
+        "bist_fault", "ring_reuse", "link_flush", "grid_access", "bist_reset": ;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();
@@ -2243,6 +2247,125 @@ module stereo_chip_tb;
       write_control(0);
       grid_check("grid_access, RUN 0 after the traffic", 'h03FE, 4);
       check_status("grid_access", 0, STATUS_LINK_OVERFLOW | STATUS_FRAMING_ERROR | STATUS_GRID_WRITE_REFUSED);
+      finish_run();
+    end
+  end
+
+  real bist_request_ns = 0.0;
+
+  // MBIST_START with the pipeline stopped, then MBIST_STATUS scans until busy reads 1
+  task automatic bist_start_until_busy(input string what);
+    logic [127:0] value;
+    real limit;
+    wait_pipeline_idle(20000.0);
+    bist_start();
+    bist_request_ns = now_ns();
+    limit = now_ns() + 20000.0;
+    jtag_shift_ir(IR_MBIST_STATUS);
+    jtag_shift_dr(16, 0, value);
+    while (!value[0] && !value[2] && now_ns() < limit) jtag_shift_dr(16, 0, value);
+    if (!value[0]) fail($sformatf("%s: MBIST_STATUS %b, busy never read 1", what, value[15:0]));
+  endtask
+
+  // busy rises after the request and done 2566 cycles after busy, so a reset before then stops the run
+  function automatic void check_inside_run(string what);
+    real elapsed;
+    elapsed = now_ns() - bist_request_ns;
+    note($sformatf("%s: rst_n low %0.0f ns after the request", what, elapsed));
+    if (elapsed >= 2566 * core_period_ns) fail($sformatf("%s: rst_n falls %0.0f ns after the request, maybe after the run", what, elapsed));
+  endfunction
+
+  // a stopped run reads busy 0 and done 0, so every status and result bit reads 0
+  task automatic check_stopped_run(input string what);
+    bit [15:0] status;
+    logic [107:0] result;
+    bist_status(status);
+    if (status !== 0) fail($sformatf("%s: MBIST_STATUS %b after rst_n, expected all 0", what, status));
+    bist_result(result);
+    if (result !== 0) fail($sformatf("%s: MBIST_RESULT %h after rst_n, expected 0", what, result));
+    check_status(what, STATUS_CAL_INVALID | STATUS_PIPELINE_IDLE, 'h7f);
+  endtask
+
+  // rst_n during a BIST run at several moments and clock phases, core_clk running or still
+  initial begin
+    bit [31:0] records[$];
+    bit [15:0] status;
+    real delay_ns[7] = '{0.0, 700.0, 2900.0, 6100.0, 9800.0, 13300.0, 15700.0};
+    real fall_phase[7] = '{0.5, 0.13, 0.37, 0.62, 0.81, 0.25, 0.94};
+    real rise_phase[7] = '{0.5, 0.71, 0.06, 0.33, 0.88, 0.45, 0.2};
+    int low_cycles[7] = '{4, 2, 16, 3, 40, 7, 266};
+    string what;
+    wait (bench_ready);
+    if (test_name == "bist_reset") begin
+      watchdog_ns = 2000000.0;
+      expect_quiet = 1;
+      foreach (delay_ns[k]) begin
+        what = $sformatf("bist_reset, rst_n %0.0f ns after busy at %0.2f of the period", delay_ns[k], fall_phase[k]);
+        bist_start_until_busy(what);
+        #(delay_ns[k] * 1ns);
+        @(posedge core_clk);
+        #(fall_phase[k] * core_period_ns * 1ns);
+        rst_n = 0;
+        expect_irq_low = 1;
+        check_inside_run(what);
+        repeat (low_cycles[k]) @(posedge core_clk);
+        #(rise_phase[k] * core_period_ns * 1ns);
+        rst_n = 1;
+        expect_irq_low = 0;
+        repeat (12) @(negedge core_clk);
+        check_stopped_run(what);
+      end
+
+      // core_clk still from before rst_n falls, restarted with rst_n low
+      what = "bist_reset, core_clk stopped with rst_n low";
+      bist_start_until_busy(what);
+      #(4300ns);
+      @(posedge core_clk);
+      #(0.3 * core_period_ns * 1ns);
+      rst_n = 0;
+      core_clock_stopped = 1;
+      expect_irq_low = 1;
+      check_inside_run(what);
+      #(2000ns);
+      core_clock_stopped = 0;
+      repeat (5) @(posedge core_clk);
+      #(0.55 * core_period_ns * 1ns);
+      rst_n = 1;
+      expect_irq_low = 0;
+      repeat (12) @(negedge core_clk);
+      check_stopped_run(what);
+
+      // rst_n falls and rises while core_clk is still
+      what = "bist_reset, rst_n pulse with core_clk stopped";
+      bist_start_until_busy(what);
+      #(11200ns);
+      @(posedge core_clk);
+      #(0.7 * core_period_ns * 1ns);
+      core_clock_stopped = 1;
+      rst_n = 0;
+      expect_irq_low = 1;
+      check_inside_run(what);
+      #(1500ns);
+      rst_n = 1;
+      expect_irq_low = 0;
+      #(1500ns);
+      core_clock_stopped = 0;
+      repeat (12) @(negedge core_clk);
+      check_stopped_run(what);
+
+      // a whole run, then calibration and traffic
+      wait_pipeline_idle(20000.0);
+      bist_start();
+      bist_wait_done(300000.0, status);
+      check_bist_pass("bist_reset, a whole run after the stopped ones", status);
+      expect_quiet = 0;
+      setup(5, 2);
+      stim.clear();
+      stim.add_pair_columns(cal, 0, 29, 5, 1, 1, 0);
+      stim.frame_records(0, 29, ORDER_MIXED, 1, 1, records);
+      host_ready_mode = READY_RANDOM;
+      host_ready_percent = 60;
+      run_frames("bist_reset, traffic after the stopped runs", records, 0, 200000.0);
       finish_run();
     end
   end

@@ -15,7 +15,7 @@ mkdir -p "$build/logs"
 tests=("$@")
 if [ ${#tests[@]} -eq 0 ]; then
   tests=(workload throughput resets backpressure occlusion displacement calibration spi_jtag bist
-         bist_fault ring_reuse link_flush grid_access bist_reset)
+         bist_fault ring_reuse link_flush grid_access bist_reset link_reset_points)
 fi
 
 # the kit's pad and cell models stand in for the pads and tie cells of the top level

@@ -222,6 +222,7 @@ module stereo_chip_tb;
   bit expect_quiet = 0;
   bit expect_irq_low = 0;
   int link_beats_while_hold = 0;
+  int link_records_sent = 0;
   int quiet_failures = 0;
   int hold_failures = 0;
 
@@ -255,6 +256,7 @@ module stereo_chip_tb;
           link_data = beat.data;
           link_first = beat.first;
           link_valid = 1;
+          if (!beat.first) link_records_sent++;
           if (hold_now) begin
             hold_beats++;
             link_beats_while_hold++;
@@ -853,7 +855,7 @@ module stereo_chip_tb;
     wait (bench_ready);
     case (test_name)
       "workload", "throughput", "resets", "backpressure", "occlusion", "displacement", "calibration", "spi_jtag", "bist",
-        "bist_fault", "ring_reuse", "link_flush", "grid_access", "bist_reset": ;
+        "bist_fault", "ring_reuse", "link_flush", "grid_access", "bist_reset", "link_reset_points": ;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();
@@ -2366,6 +2368,144 @@ module stereo_chip_tb;
       host_ready_mode = READY_RANDOM;
       host_ready_percent = 60;
       run_frames("bist_reset, traffic after the stopped runs", records, 0, 200000.0);
+      finish_run();
+    end
+  end
+
+  // the host FIFO's 16 points, the transmitter's point and a partly sent one
+  localparam int LOST_AT_LINK_RESET = 18;
+
+  // LINK_RESET in a frame that the host port backs up: every point still in the core leaves after the release
+  initial begin
+    bit [31:0] records[$];
+    bit [31:0] taken[$];
+    bit [63:0] expected[$];
+    bit [31:0] counters[$];
+    int start_count;
+    int reset_count;
+    int sent_before;
+    int sent;
+    int reset_after_ns;
+    int hold_ns;
+    int points_before;
+    int points_after;
+    int left_taken;
+    int lowest;
+    int candidates;
+    bit prefix_ok;
+    bit suffix_ok;
+    bit found;
+    int best_score;
+    string what;
+    string verdict;
+    string prefix_text;
+    string suffix_text;
+    wait (bench_ready);
+    if (test_name == "link_reset_points") begin
+      watchdog_ns = 4000000.0;
+
+      // exact grids, u = 32 c + 16 and v = r, with every left peak matched
+      cal = new();
+      cal.d = 1;
+      cal.plane_enable = 1;
+      cal.tolerance = 'hffff;
+      cal.disp_min = -32768;
+      cal.disp_max = 32767;
+      cal.cx = 2048;
+      cal.cy = 2048;
+      cal.kz = 'h300000;
+      cal.shift = 11;
+      for (int camera = 0; camera < 2; camera++)
+        for (int i = 0; i < 6; i++)
+          for (int j = 0; j < 3; j++) model.set_node(camera, i, j, 2048 * i + 16, 2048 * j);
+      load_grid(LEFT, 0, 5, 0, 2);
+      load_grid(RIGHT, 0, 5, 0, 2);
+      write_calibration(cal);
+      start_running();
+      wait_hold(0, 5000.0);
+      host_ready_mode = READY_RANDOM;
+      host_ready_percent = 50;
+
+      for (int trial = 0; trial < 8; trial++) begin
+        stim.clear();
+        for (int column = 5; column < 300; column++)
+          for (int k = 0; k < 8; k++) begin
+            stim.add_peak(LEFT, column, stim.random_range(0, 4095));
+            stim.add_peak(RIGHT, column, stim.random_range(0, 4095));
+          end
+        records.delete();
+        stim.frame_records(5, 299, ORDER_MIXED, 1, 1, records);
+        reset_after_ns = stim.random_range(20000, 60000);
+        hold_ns = stim.random_range(1000, 80000);
+        host_seed = stim.random_range(1, 1 << 30);
+        what = $sformatf("link_reset_points, reset %0d (%0d us in, held %0d us)", trial, reset_after_ns / 1000, hold_ns / 1000);
+        clear_counters();
+        start_count = board.size();
+        sent_before = link_records_sent;
+        send_records(records, 0);
+        #(reset_after_ns * 1ns);
+
+        // the fpga stops once LINK_RESET is in, and sends nothing after the release
+        host_stability_check = 0;
+        write_control(CONTROL_RUN | CONTROL_LINK_RESET);
+        link_beats.delete();
+        begin_reset_window();
+        reset_count = board.size();
+        sent = link_records_sent - sent_before;
+        #(hold_ns * 1ns);
+        release_soft_reset(what, 0);
+        wait_quiet(5000.0, 400000.0);
+        spi_read(ADDR_DROP_FULL, 4, counters);
+        model.clear_counters();
+        if (counters[0] != 0 || counters[1] != 0) fail($sformatf("%s: DROP_FULL %0d, DROP_RANGE %0d", what, counters[0], counters[1]));
+
+        // The core keeps a prefix of the records sent, and LEFT_PEAKS tells its left peaks. Every prefix
+        // that fits is tried, ended as by an end-of-frame record.
+        points_before = reset_count - start_count;
+        points_after = board.size() - reset_count;
+        lowest = sent > 64 ? sent - 64 : 1;
+        left_taken = 0;
+        for (int n = 0; n < lowest; n++) if (record_kind(records[n]) == KIND_PEAK && record_camera(records[n]) == LEFT) left_taken++;
+        found = 0;
+        candidates = 0;
+        best_score = -1;
+        verdict = "";
+        for (int n = lowest; n <= sent && !found; n++) begin
+          if (n > lowest && record_kind(records[n - 1]) == KIND_PEAK && record_camera(records[n - 1]) == LEFT) left_taken++;
+          if (left_taken != counters[2]) continue;
+          candidates++;
+          taken = records[0:n - 1];
+          taken.push_back(record_word(KIND_END, LEFT, 0, 0));
+          model.clear_frame();
+          model.frame_open = 0;
+          expected.delete();
+          model.predict(taken, cal, expected);
+          prefix_ok = points_before <= expected.size();
+          for (int k = 0; prefix_ok && k < points_before; k++) if (board.observed[start_count + k] !== expected[k]) prefix_ok = 0;
+          suffix_ok = points_before + points_after <= expected.size();
+          for (int k = 0; suffix_ok && k < points_after; k++)
+            if (board.observed[reset_count + k] !== expected[expected.size() - points_after + k]) suffix_ok = 0;
+          if (prefix_ok && suffix_ok && counters[3] == expected.size()) begin
+            if (expected.size() - points_before - points_after > LOST_AT_LINK_RESET)
+              fail($sformatf("%s: %0d points lost at the reset, more than the host port holds", what,
+                             expected.size() - points_before - points_after));
+            found = 1;
+            note($sformatf("%s: %0d of %0d records sent taken, %0d points, %0d before the reset, %0d lost in the host port, %0d after the release",
+                           what, n, sent, expected.size(), points_before, expected.size() - points_before - points_after, points_after));
+          end else if (int'(prefix_ok) + int'(suffix_ok) + int'(counters[3] == expected.size()) > best_score) begin
+            best_score = int'(prefix_ok) + int'(suffix_ok) + int'(counters[3] == expected.size());
+            prefix_text = prefix_ok ? "lead it" : "differ from its first ones";
+            suffix_text = suffix_ok ? "end it" : "differ from its last ones";
+            verdict = $sformatf("with %0d records taken the frame has %0d points and POINTS reads %0d, the %0d points before the reset %s, the %0d after the release %s",
+                                n, expected.size(), counters[3], points_before, prefix_text, points_after, suffix_text);
+          end
+        end
+        if (candidates == 0) fail($sformatf("%s: no prefix of the %0d records sent has LEFT_PEAKS %0d left peaks", what, sent, counters[2]));
+        else if (!found) fail({what, ": ", verdict});
+      end
+      model.clear_frame();
+      model.frame_open = 0;
+      check_status("link_reset_points", 0, STATUS_LINK_OVERFLOW | STATUS_FRAMING_ERROR | STATUS_GRID_WRITE_REFUSED);
       finish_run();
     end
   end

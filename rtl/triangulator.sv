@@ -39,15 +39,16 @@ module triangulator (
   assign disparity = $signed({1'b0, match_v_left}) - $signed({1'b0, match_v_right});
   assign disparity_saturates = (disparity <= 17'sd0) || ({8'd0, kz[23:16]} >= disparity[15:0]);
 
-  logic               stage_valid          [0:DIVIDE_STAGES];
-  logic               stage_saturate       [0:DIVIDE_STAGES];
-  logic [15:0]        stage_divisor        [0:DIVIDE_STAGES];
-  logic [17:0]        stage_divisor_triple [0:DIVIDE_STAGES];
-  logic [15:0]        stage_remainder      [1:DIVIDE_STAGES];
-  logic [15:0]        stage_quotient       [1:DIVIDE_STAGES];
-  logic signed [16:0] stage_x_offset       [0:DIVIDE_STAGES];
-  logic signed [16:0] stage_y_offset       [0:DIVIDE_STAGES];
-  logic [10:0]        stage_bin            [0:DIVIDE_STAGES];
+  // packed, since each stage is written on a clock of its own
+  logic [DIVIDE_STAGES:0]        stage_valid;
+  logic [DIVIDE_STAGES:0]        stage_saturate;
+  logic [DIVIDE_STAGES:0][15:0]  stage_divisor;
+  logic [DIVIDE_STAGES:0][17:0]  stage_divisor_triple;
+  logic [DIVIDE_STAGES:1][15:0]  stage_remainder;
+  logic [DIVIDE_STAGES:1][15:0]  stage_quotient;
+  logic [DIVIDE_STAGES:0][16:0]  stage_x_offset;
+  logic [DIVIDE_STAGES:0][16:0]  stage_y_offset;
+  logic [DIVIDE_STAGES:0][10:0]  stage_bin;
 
   logic               product_valid;
   logic               sum_valid;
@@ -191,10 +192,10 @@ module triangulator (
   always_ff @(posedge slot_clk[SLOTS-3]) begin
     product_depth <= depth;
     product_bin <= stage_bin[DIVIDE_STAGES];
-    product_x_low <= stage_x_offset[DIVIDE_STAGES] * $signed({1'b0, depth[7:0]});
-    product_x_high <= stage_x_offset[DIVIDE_STAGES] * $signed({1'b0, depth[15:8]});
-    product_y_low <= stage_y_offset[DIVIDE_STAGES] * $signed({1'b0, depth[7:0]});
-    product_y_high <= stage_y_offset[DIVIDE_STAGES] * $signed({1'b0, depth[15:8]});
+    product_x_low <= $signed(stage_x_offset[DIVIDE_STAGES]) * $signed({1'b0, depth[7:0]});
+    product_x_high <= $signed(stage_x_offset[DIVIDE_STAGES]) * $signed({1'b0, depth[15:8]});
+    product_y_low <= $signed(stage_y_offset[DIVIDE_STAGES]) * $signed({1'b0, depth[7:0]});
+    product_y_high <= $signed(stage_y_offset[DIVIDE_STAGES]) * $signed({1'b0, depth[15:8]});
   end
 
   // full products, 34 bits signed

@@ -2,7 +2,7 @@
 SHELL := /bin/bash
 CONFIG := signoff/stereo_chip.toml
 
-.PHONY: all test bench mutants early check-floorplan ci signoff clean
+.PHONY: all test bench bench-beyond-signoff mutants early check-floorplan ci signoff clean
 .PHONY: place-ci early-ci check-floorplan-ci check-floorplan-bad insertion-delay
 .PHONY: insertion-delay-bad insertion-delay-fill insertion-delay-fill-bad exception-checks-bad window-turnover-bad cal-done-bad reset-xcheck reset-xcheck-bad scan-shift scan-shift-bad layout final-checks power-checks-bad gds-finish-bad loc-pattern loc-pattern-bad loc-gate-pattern loc-gate-pattern-bad fill-coupling fill-coupling-bad mutant-proofs
 .PHONY: pad-table pad-table-bad
@@ -18,6 +18,12 @@ test:
 
 bench:
 	bash tb/run.sh
+
+# the bench runs beyond the twelve that the sign-off command takes
+BENCH_BEYOND_SIGNOFF = grid_access bist_reset link_reset_points
+
+bench-beyond-signoff:
+	BENCH_BUILD=$(PWD)/build/bench_beyond_signoff bash tb/run.sh $(BENCH_BEYOND_SIGNOFF)
 
 early: place
 	signoff run $(CONFIG) --early $(PLACED_ODB) -j 8 --out build/signoff/early
@@ -93,7 +99,7 @@ place-ci: place
 early-ci: early
 check-floorplan-ci: check-floorplan check-floorplan-bad
 
-ci: test place-ci early-ci check-floorplan-ci
+ci: test bench-beyond-signoff place-ci early-ci check-floorplan-ci
 
 # the layout from the placement: trees, routes, hold ECO, final database and GDS
 layout: place

@@ -5,7 +5,7 @@ CONFIG := signoff/stereo_chip.toml
 .PHONY: all test bench bench-beyond-signoff mutants early check-floorplan ci signoff clean
 .PHONY: place-ci early-ci check-floorplan-ci check-floorplan-bad insertion-delay
 .PHONY: insertion-delay-bad insertion-delay-fill insertion-delay-fill-bad exception-checks-bad window-turnover-bad cal-done-bad reset-xcheck reset-xcheck-bad scan-shift scan-shift-bad layout final-checks power-checks-bad gds-finish-bad loc-pattern loc-pattern-bad loc-gate-pattern loc-gate-pattern-bad fill-coupling fill-coupling-bad mutant-proofs
-.PHONY: pad-table pad-table-bad
+.PHONY: pad-table pad-table-bad reset-crossings reset-crossings-bad
 
 all: place-image
 
@@ -64,6 +64,13 @@ reset-xcheck: synth
 
 reset-xcheck-bad: synth
 	RESET_XCHECK_NETLIST=$(FLOW_RESULTS)/1_2_yosys.v bash tests/cases/reset_xcheck_no_reset.sh
+
+# registers that sample a register cleared by a reset they do not share, on the RTL
+reset-crossings:
+	python3 scripts/reset_crossings.py
+
+reset-crossings-bad:
+	bash tests/cases/reset_crossings_bad_input.sh
 
 # a pattern through every scan chain of the placed netlist
 scan-shift: place

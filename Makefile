@@ -71,6 +71,7 @@ reset-crossings:
 
 reset-crossings-bad:
 	bash tests/cases/reset_crossings_bad_input.sh
+	bash tests/cases/reset_crossings_mask_removed.sh
 
 # a pattern through every scan chain of the placed netlist
 scan-shift: place

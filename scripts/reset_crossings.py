@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
 # Registers that sample, through logic, a register whose asynchronous clear
 # they do not share. The timer does not time clear-to-Q arcs, so each such
-# path must be mended or waived with a reason.
+# path must be masked while the clear can assert, mended, or waived with a reason.
 # Usage: python3 scripts/reset_crossings.py [--rtl DIR] [--netlist JSON] [--waivers FILE]
-# Exit status: 0 no crossing outside the waivers, 1 crossings, 2 the check could not run.
+# Exit status: 0 no crossing outside the masks and waivers, 1 crossings, 2 the
+# check could not run.
 
 import argparse
 import collections
@@ -74,10 +75,38 @@ STORAGE = {
         "A_BIST_MEN", "A_BIST_WEN", "A_BIST_REN", "A_BIST_ADDR", "A_BIST_DIN", "A_BIST_BM")),
 }
 STORAGE_OUTPUTS = {"RM_IHPSG13_1P_256x32_c2_bm_bist": "A_DOUT"}
-GATES = {"$_BUF_", "$_NOT_", "$_AND_", "$_NAND_", "$_OR_", "$_NOR_", "$_XOR_", "$_XNOR_",
-         "$_ANDNOT_", "$_ORNOT_", "$_MUX_", "$_NMUX_", "$_AOI3_", "$_OAI3_", "$_AOI4_", "$_OAI4_"}
+GATES = {
+    "$_BUF_": lambda A: A,
+    "$_NOT_": lambda A: 1 - A,
+    "$_AND_": lambda A, B: A & B,
+    "$_NAND_": lambda A, B: 1 - (A & B),
+    "$_OR_": lambda A, B: A | B,
+    "$_NOR_": lambda A, B: 1 - (A | B),
+    "$_XOR_": lambda A, B: A ^ B,
+    "$_XNOR_": lambda A, B: 1 - (A ^ B),
+    "$_ANDNOT_": lambda A, B: A & (1 - B),
+    "$_ORNOT_": lambda A, B: A | (1 - B),
+    "$_MUX_": lambda A, B, S: B if S else A,
+    "$_NMUX_": lambda A, B, S: 1 - (B if S else A),
+    "$_AOI3_": lambda A, B, C: 1 - ((A & B) | C),
+    "$_OAI3_": lambda A, B, C: 1 - ((A | B) & C),
+    "$_AOI4_": lambda A, B, C, D: 1 - ((A & B) | (C & D)),
+    "$_OAI4_": lambda A, B, C, D: 1 - ((A | B) & (C | D)),
+}
 CONSTANTS = {"sg13g2_tielo": "L_LO"}
 IGNORED = {"$scopeinfo"}
+
+# soft reset masks: net in the top, asserted value, events it covers
+# A crossing launched by a covered event is masked when the receiver's cone,
+# with the net held at its asserted value, no longer reaches the source.
+MASKS = {
+    "core_mask": (1, ("u_calibration_registers.core_reset",
+                      "u_reset_bridge.pipe_reset_sync.stages",
+                      "u_reset_bridge.pipe_into_link_sync.stages")),
+    "link_mask": (1, ("u_calibration_registers.link_reset",
+                      "u_reset_bridge.link_reset_sync.stages",
+                      "u_reset_bridge.link_into_core_sync.stages")),
+}
 
 
 def fail(message):
@@ -111,6 +140,9 @@ os.makedirs(args.work, exist_ok=True)
 # top. test_mode is tied low for functional mode, which folds the reset
 # synchronizers' bypass muxes. Storage cells stay whole so that they keep
 # their register names, and all other logic is mapped to single-bit gates.
+# Arrays become registers rather than memories, because yosys cannot map a
+# memory whose words are written on clocks of their own (the triangulator's
+# stages behind their clock gates).
 netlist = args.netlist
 if netlist is None:
     sources = sorted(glob.glob(os.path.join(args.rtl, "*.sv")))
@@ -123,7 +155,7 @@ if netlist is None:
     if os.path.exists(netlist):
         os.remove(netlist)
     script = "; ".join([
-        f"read_slang --top {args.top} " + " ".join(os.path.relpath(path, ROOT) for path in sources) + f" {stubs}",
+        f"read_slang --no-implicit-memories --top {args.top} " + " ".join(os.path.relpath(path, ROOT) for path in sources) + f" {stubs}",
         "proc",
         f"delete -port {args.top}/test_mode",
         "connect -set test_mode 1'b0",
@@ -172,8 +204,9 @@ for name, port in module["ports"].items():
                 inputs[bit] = name
 
 storage = {}
-gate_inputs = {}
-constants = set()
+gates = {}
+fanout = collections.defaultdict(list)
+tied = {}
 undriven = set()
 for cell_name, cell in module["cells"].items():
     kind = cell["type"]
@@ -181,10 +214,12 @@ for cell_name, cell in module["cells"].items():
     if kind in IGNORED:
         continue
     if kind in CONSTANTS:
-        constants.update(pins[CONSTANTS[kind]])
+        tied.update((bit, 0) for bit in pins[CONSTANTS[kind]])
         continue
     if kind in GATES:
-        gate_inputs[pins["Y"][0]] = [bit for pin, bits in pins.items() if pin != "Y" for bit in bits]
+        gates[pins["Y"][0]] = (kind, {pin: bits[0] for pin, bits in pins.items() if pin != "Y"})
+        for bit in set(bits[0] for pin, bits in pins.items() if pin != "Y"):
+            fanout[bit].append(pins["Y"][0])
         continue
     if kind not in STORAGE:
         fail(f"unknown cell type {kind} ({cell_name})")
@@ -233,24 +268,64 @@ if names.most_common(1)[0][1] > 1:
     fail(f"two registers named {names.most_common(1)[0][0]}")
 
 
+# constant propagation
+# A gate input is live when some value of the other free inputs lets it
+# change the output. A gate without a live input is constant.
+def value(bit, known):
+    if bit in ("0", "1"):
+        return int(bit)
+    return known.get(bit)
+
+
+def evaluate(out, known):
+    kind, pins = gates[out]
+    values = {pin: value(bit, known) for pin, bit in pins.items()}
+    free = [pin for pin, level in values.items() if level is None]
+    if len(free) == len(values):
+        return None, [bit for bit in pins.values() if isinstance(bit, int)]
+    outputs = {}
+    for code in range(1 << len(free)):
+        values.update((pin, (code >> index) & 1) for index, pin in enumerate(free))
+        outputs[code] = GATES[kind](**values)
+    live = [pins[pin] for index, pin in enumerate(free)
+            if any(outputs[code] != outputs[code ^ (1 << index)] for code in outputs)]
+    return (outputs[0] if not live else None), [bit for bit in live if isinstance(bit, int)]
+
+
+def propagate(known, seeds):
+    stack = list(seeds)
+    while stack:
+        bit = stack.pop()
+        for out in fanout.get(bit, ()):
+            if out not in known:
+                level, _ = evaluate(out, known)
+                if level is not None:
+                    known[out] = level
+                    stack.append(out)
+    return known
+
+
+base = propagate(dict(tied), list(tied) + ["0", "1"])
+
+
 # sources of a cone: the storage cells and top-level inputs behind combinational gates
-def cone(bits):
+def cone(bits, known=base):
     cells = set()
     ports = set()
     seen = set()
     stack = [bit for bit in bits if isinstance(bit, int)]
     while stack:
         bit = stack.pop()
-        if bit in seen:
+        if bit in seen or bit in known:
             continue
         seen.add(bit)
         if bit in driver:
             cells.add(driver[bit])
         elif bit in inputs:
             ports.add(inputs[bit])
-        elif bit in gate_inputs:
-            stack.extend(bit for bit in gate_inputs[bit] if isinstance(bit, int))
-        elif bit not in constants:
+        elif bit in gates:
+            stack.extend(evaluate(bit, known)[1])
+        else:
             undriven.add(bit)
     return cells, ports
 
@@ -326,6 +401,39 @@ def module_of(name):
     return instance_module.get(name.rsplit(".", 1)[0], "?")
 
 
+# masks
+# A mask that the netlist ties to its other value would pass crossings that
+# nothing guards, so it stops the check. A missing mask masks nothing, and the
+# check lists the crossings it would have covered, but it never passes.
+held = {}
+missing = []
+for net, (level, covered) in MASKS.items():
+    bits = module["netnames"].get(net, {}).get("bits")
+    if bits is None:
+        missing.append(net)
+        continue
+    if len(bits) != 1 or not isinstance(bits[0], int):
+        fail(f"mask net {net} is not one driven bit: {bits}")
+    if bits[0] not in gates and bits[0] not in driver and bits[0] not in inputs:
+        fail(f"mask net {net} has no driver")
+    if base.get(bits[0], level) != level:
+        fail(f"mask net {net} is tied to {base[bits[0]]}")
+    held[net] = propagate({**base, bits[0]: level}, [bits[0]])
+
+masked = {}
+masked_cones = {}
+for crossing in crossings:
+    receiver, source, event = crossing
+    for net, (level, covered) in MASKS.items():
+        if net in missing or event[0] == "pin" or event[1] not in covered:
+            continue
+        key = (receiver, net)
+        if key not in masked_cones:
+            masked_cones[key] = cone(by_name[receiver]["sampled"], held[net])[0]
+        if by_name[source]["cell"] not in masked_cones[key]:
+            masked[crossing] = net
+
+
 # waivers
 waivers = []
 if os.path.exists(args.waivers):
@@ -341,14 +449,19 @@ if os.path.exists(args.waivers):
 else:
     fail(f"no waiver file at {args.waivers}")
 
+
+def matches(name, patterns):
+    return any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns.split(","))
+
+
+unmasked = crossings - set(masked)
 waived = set()
-used = set()
-for crossing in crossings:
+used = collections.Counter()
+for crossing in unmasked:
     for receiver, source, event, number in waivers:
-        if (fnmatch.fnmatchcase(crossing[0], receiver) and fnmatch.fnmatchcase(crossing[1], source)
-                and fnmatch.fnmatchcase(crossing[2][1], event)):
+        if matches(crossing[0], receiver) and matches(crossing[1], source) and matches(crossing[2][1], event):
             waived.add(crossing)
-            used.add(number)
+            used[number] += 1
 
 # report by event, then by receiver and source module
 # Array words are folded into one line with their count, so that a FIFO's
@@ -361,17 +474,30 @@ for group, members in sorted(groups.items(), key=lambda item: -len(item[1])):
     clears = ", ".join(sorted(event[1] for event in group)) or "none"
     lines.append(f"  {len(members):5d}  {clears}  ({min(members)})")
 lines.append("")
-grouped = collections.defaultdict(lambda: collections.defaultdict(collections.Counter))
-for receiver, source, event in crossings:
-    line = (re.sub(r"\[\d+\]", "[*]", receiver), by_name[receiver]["domain"],
+
+
+def folded(receiver, source, mark):
+    return (re.sub(r"\[\d+\]", "[*]", receiver), by_name[receiver]["domain"],
             "" if events[by_name[receiver]["cell"]] else ", no reset",
-            re.sub(r"\[\d+\]", "[*]", source), by_name[source]["domain"],
-            " waived" if (receiver, source, event) in waived else "")
+            re.sub(r"\[\d+\]", "[*]", source), by_name[source]["domain"], mark)
+
+
+grouped = collections.defaultdict(lambda: collections.defaultdict(collections.Counter))
+for receiver, source, event in unmasked:
+    line = folded(receiver, source, " waived" if (receiver, source, event) in waived else "")
     grouped[event][(module_of(receiver), module_of(source))][line] += 1
-for event in sorted(grouped, key=lambda event: (event[0] != "pin", event[1])):
-    launch = "input pin" if event[0] == "pin" else f"register on {event[0]}"
+for net in MASKS:
+    for (receiver, source, event), by in masked.items():
+        if by == net:
+            line = folded(receiver, source, f" on {event[1]}")
+            grouped[("mask", net)][(module_of(receiver), module_of(source))][line] += 1
+for event in sorted(grouped, key=lambda event: (event[0] == "mask", event[0] != "pin", event[1])):
     total = sum(sum(group.values()) for group in grouped[event].values())
-    lines.append(f"event {event[1]} ({launch}): {total} crossings")
+    if event[0] == "mask":
+        lines.append(f"masked by {event[1]}: {total} crossings")
+    else:
+        launch = "input pin" if event[0] == "pin" else f"register on {event[0]}"
+        lines.append(f"event {event[1]} ({launch}): {total} crossings")
     for (receiver_module, source_module), group in sorted(grouped[event].items()):
         lines.append(f"  {receiver_module} samples {source_module}")
         for (receiver, domain, reset, source, source_domain, mark), count in sorted(group.items()):
@@ -379,24 +505,31 @@ for event in sorted(grouped, key=lambda event: (event[0] != "pin", event[1])):
             lines.append(f"    {receiver} ({domain}{reset}) <- {source} ({source_domain}){times}{mark}")
     lines.append("")
 for receiver, source, event, number in waivers:
-    if number not in used:
-        lines.append(f"waiver at line {number} matches nothing: {receiver} {source} {event}")
+    lines.append(f"waiver at line {number}: {used[number]} crossings, {receiver} {source} {event}")
 
 listing = os.path.join(args.work, "crossings.txt")
 with open(listing, "w") as handle:
-    for receiver, source, event in sorted(crossings, key=lambda crossing: (crossing[0], crossing[1], crossing[2][1])):
-        handle.write(f"{receiver} {source} {event[1]}\n")
+    for crossing in sorted(crossings, key=lambda crossing: (crossing[0], crossing[1], crossing[2][1])):
+        state = f"masked {masked[crossing]}" if crossing in masked else "waived" if crossing in waived else "open"
+        handle.write(f"{crossing[0]} {crossing[1]} {crossing[2][1]} {state}\n")
 
 report = os.path.join(args.work, "report.txt")
 with open(report, "w") as handle:
     handle.write("\n".join(lines) + "\n")
 print("\n".join(lines))
 
-receivers = {crossing[0] for crossing in crossings - waived}
+failing = unmasked - waived
+receivers = {crossing[0] for crossing in failing}
+by_mask = collections.Counter(masked.values())
 seconds = time.time() - start
-print(f"reset_crossings: {len(storage)} registers, {len(crossings)} crossings, {len(waived)} waived, "
-      f"{len(crossings - waived)} open at {len(receivers)} receivers, {seconds:.0f} s (report: {report})")
-if crossings - waived:
+print(f"reset_crossings: {len(storage)} registers, {len(crossings)} crossings, {len(masked)} masked ("
+      + ", ".join(f"{net} {by_mask[net]}" for net in MASKS) + f"), {len(waived)} waived, "
+      f"{len(failing)} open at {len(receivers)} receivers, {seconds:.0f} s (report: {report})")
+for net in missing:
+    print(f"reset_crossings: mask net {net} not in {tops[0]}, no crossing masked by it")
+if failing:
     print("reset_crossings: FAIL")
     sys.exit(1)
+if missing:
+    fail("mask net " + ", ".join(missing) + f" not in {tops[0]}")
 print("reset_crossings: PASS")

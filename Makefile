@@ -107,7 +107,7 @@ place-ci: place
 early-ci: early
 check-floorplan-ci: check-floorplan check-floorplan-bad
 
-ci: test bench-beyond-signoff place-ci early-ci check-floorplan-ci
+ci: test bench-beyond-signoff reset-crossings place-ci early-ci check-floorplan-ci
 
 # the layout from the placement: trees, routes, hold ECO, final database and GDS
 layout: place

@@ -232,7 +232,11 @@ KZ is unsigned 24-bit, CX and CY unsigned 16-bit, and SHIFT is 0 to 15.
     Y = clamp_s16(((vL - CY) * Z) >>> SHIFT)
 
 The divider is an exact restoring divider, pipelined for one point a cycle. Points enter the host
-FIFO in match order, as words X, Y, Z and {5'b0, e[10:0]}.
+FIFO in match order, as words X, Y, Z and {5'b0, e[10:0]}. Each stage has a clock gate of its own
+and loads only while it is empty or its content moves on. A point that the host FIFO does not take
+therefore waits at the output, and the matches still in flight close up behind it. This happens
+only while a link reset holds the FIFO's write side, since the match credit otherwise keeps room
+for every point.
 
 Calibration commit
 ------------------
@@ -458,7 +462,8 @@ the core pipeline alone. ``jtag_trst_n``, or TMS held high for five TCK cycles, 
      - Source and scope
    * - ``core_rst_n``
      - core
-     - ``rst_n`` through a synchronizer. Registers, SPI target, BIST controller and collars.
+     - ``rst_n`` through a synchronizer. Registers, SPI target, BIST controller and collars, and
+       the rectifier's grid access for SPI.
    * - ``pipe_rst_n``
      - core
      - ``core_rst_n`` and not CONTROL.CORE_RESET. Rectifier, column tracker, bin writers, loader,
@@ -473,6 +478,14 @@ the core pipeline alone. ``jtag_trst_n``, or TMS held high for five TCK cycles, 
      - link
      - ``link_rst_n`` and ``pipe_rst_n`` synchronized into the link domain. Link side of both
        FIFOs, the receiver's beat assembly and the transmitter.
+
+A soft reset clears its flops through their clear pins, a path that the timer does not follow.
+Every register that stays out of that reset reads those flops through a mask, set from the edge
+that writes the CONTROL bit until two edges after the bit falls, by when the flops are held. Under
+LINK_RESET the rectifier takes no record and the triangulator writes no point. Under CORE_RESET
+the registers' counters, status bits and commit input, the BIST start and the rectifier's grid
+access ignore the pipeline. ``make reset-crossings`` lists every register that samples a register
+whose clear it does not share, and fails unless a mask or a written reason covers it.
    * - ``tap_rst_n``
      - tck
      - ``jtag_trst_n``, asynchronous.
@@ -583,7 +596,9 @@ The controller runs March C- on all twelve macros in parallel at 133 MHz through
 It issues one operation a cycle, ten operations on each of the 256 addresses. Each collar sits at
 its macro, registers the shared command, compares the read data three cycles later against the
 expected background, and keeps a fail flag and the first failing address. The collar holds the macro
-idle for one cycle before and after every change of ``A_BIST_EN``, as the datasheet requires. The
+idle for one cycle before and after every change of ``A_BIST_EN``, as the datasheet requires.
+``A_BIST_EN`` has no reset and follows the controller one edge late, so at an ``rst_n`` during a
+run the macro idles for an edge before it changes. The
 two data backgrounds come from two collar registers. Start, busy, done and the results cross to
 ``jtag_tck`` by a synchronized request and acknowledge, and the results are stable from done until
 the next start. A start is taken only while the pipeline is stopped with ``link_hold`` high. After a

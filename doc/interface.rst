@@ -1033,10 +1033,12 @@ The chain orders and lengths are handed over with the layout. During scan the te
 * Unload: ``scan_en`` high after the capture pulse, within the 16 ns input budget before the first
   shift-out pulse, then shift at 25 MHz.
 
-All 77 clock gates are in the calibration registers. They gate the plane coefficients and the
+There are 89 clock gates. The 77 in the calibration registers gate the plane coefficients and the
 16-bit and wider settings of the shadow set, the working set, the grid access registers and the
-read path. The test input of each gate is the core domain's scan enable, which is the ``scan_en``
-pad ORed with its retiming register, or ``rst_n`` low. Scan enable is low at the launch and capture
+read path. The 12 in the triangulator hold its pipeline stages while a point waits at its output.
+The test input of each gate is the core domain's scan enable, which is the ``scan_en`` pad ORed
+with its retiming register, or the reset of its registers held (``rst_n`` low, and for the
+triangulator also CONTROL.CORE_RESET). Scan enable is low at the launch and capture
 pulses, so each gated register then loads only where its gate's enable is high and holds its
 value otherwise, and scan tests the gate enables. A pattern generator must model the gates for
 this.
@@ -1064,9 +1066,9 @@ this.
      - high
      - take their scan input on every ``core_clk`` edge, as every scan flop does
 
-This holds from release 1.1, a metal-only ECO of release 1.0.1. Releases 1.0 and 1.0.1 drive the
-test input from ``test_mode`` instead, so there every gated register loads at the launch and the
-capture pulse whatever its enable, and the gate enables are not tested.
+This holds from release 1.2. Release 1.0 drives the test input from ``test_mode`` instead, so
+there every gated register loads at the launch and the capture pulse whatever its enable, and the
+gate enables are not tested.
 
 ``scan_en`` must be low in function. While it is high, every scan flop, gated or not, takes its
 scan input on every ``core_clk`` edge in place of its function, and the gates stay open for one

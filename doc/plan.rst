@@ -522,9 +522,8 @@ core domain is in reset. The gates are therefore open while the chains shift and
 follow their own enables at the launch and capture pulses, so scan tests the gate enables. The RTL
 forms the core scan enable for the gates from the ``scan_en`` pad and the core retiming register,
 and the flow builds a separate OR of the same two nets for the scan-enable tree. This holds from
-release 1.1, a metal-only ECO of release 1.0.1 that drives the gates' test input from the core
-tree's OR. Releases 1.0 and 1.0.1 take the test input from ``test_mode``, so every gated register
-loads at every capture pulse.
+release 1.2. Release 1.0 takes the test input from ``test_mode``, so every gated register loads at
+every capture pulse.
 
 Scan enable
 -----------

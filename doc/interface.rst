@@ -1003,6 +1003,9 @@ Where two requests meet on one address or resource, the outcome is fixed as belo
    * - STATUS sticky bit
      - event and clearing write in one cycle
      - The bit stays set.
+   * - Counters and STATUS sticky bits
+     - event in the cycle of a write that sets CONTROL.CORE_RESET or LINK_RESET
+     - The event is not counted or flagged.
    * - SPI target
      - transaction while ``rst_n`` is low
      - Ignored, ``spi_miso`` 0.

@@ -33,10 +33,11 @@ module mbist_collar (
   // A_BIST_EN follows bist_active one cycle late, and the controller keeps
   // op_valid low in the first and last cycle of bist_active, so the macro
   // is idle on the edges either side of each A_BIST_EN change. A_BIST_EN has
-  // no reset of its own: a reset clears the command at once and bist_active
-  // with it, and A_BIST_EN falls on the next edge, after an idle one
+  // no reset of its own: a reset clears the command and bist_active, and
+  // A_BIST_EN falls on a later edge. It also waits for this collar's own
+  // command to clear, since the reset may reach the collar after the controller
   always_ff @(posedge clk) begin
-    bist_enable <= bist_active;
+    bist_enable <= bist_active || bist_men;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -269,12 +269,53 @@ faults were found around it.
        RTL's own OR would have stopped the tree stage of a full rebuild of the new RTL.
      - low
      - The hook takes only the flow's gates named ``*_scan_enable_or``.
-     - not exercised: the layout of release 1.1 is the metal-only ECO, which runs no tree stage
+     - the tree stage of every full build of release 1.2
 
 The reviewer also noted that the gate input's path from the core retiming register is an ordinary
 ``core_clk`` path in ``loc`` and ``shift``, timed at each gate's clock pin with no exception, and
 that on the ECO's layout it runs through cells built while that input came from ``test_mode``.
 Sign-off's ``loc`` timing of the ECO's layout covers it.
+
+Grid access, BIST collar, triangulator and soft resets (release 1.2)
+====================================================================
+
+The changes of release 1.2 were read by a reviewer who had no part in them, with the requirements,
+this specification and the changes alone: grid access with RUN at 1 and during CORE_RESET,
+``A_BIST_EN`` without reset, the elastic triangulator with a clock gate for each stage, and the
+soft reset masks. The cases worked were LINK_RESET with a point waiting at the output, with a match
+arriving in the cycle the stall begins, with the pipeline full after a stall, with the host FIFO
+full and released in mid-window; CORE_RESET around a grid access and a grid access racing peak
+reads with RUN at 1; ``rst_n`` at each phase of a BIST run with ``core_clk`` running and stopped,
+at power-up and in test mode; the one-cycle core reset at the end of a BIST run, the masks in
+test mode, a commit and the counters' events in the cycle a soft reset is written; and the new
+paths to the clock gates' enables. Most were simulated on the bench with probes, the rest read.
+The hardware held in all but the first case below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 10 26 18
+
+   * - Failing case
+     - Severity
+     - Outcome
+     - Covered by
+   * - ``rst_n`` reaches a collar 1 ns after the BIST controller. At the first edge after the
+       reset the collar's command is still an access while ``bist_active`` is already clear, so
+       ``A_BIST_EN`` fell right after an access.
+     - medium
+     - ``A_BIST_EN`` also waits for the collar's own command to clear.
+     - ``tests/cases/collar_clear_skew.sh`` (``test=bist_reset`` with the collar's clear late)
+   * - A grid write whose access meets the cycle in which a BIST request is accepted is answered
+       as done, not performed and not flagged in GRID_WRITE_REFUSED. It predates these changes.
+     - low
+     - Not mended in release 1.2, and listed in the README. The run overwrites the grids and
+       sets CAL_INVALID.
+     - none
+   * - An event in the cycle of a write that sets a soft reset is masked and never counted, and
+       the interface specification gave no outcome for that meeting.
+     - low
+     - The interface specification, section Shared resources, gives the outcome.
+     - read only
 
 Results on the layout
 =====================

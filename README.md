@@ -87,31 +87,20 @@ summary. The timing figures rest on the macro's own slow, typical and fast Liber
 Release 1.0's layout stages ran on commit 383bc12 and its sign-off on 5719c84, which differs only
 in the pending list and the recorded figures.
 
-## Building release 1.1
+## Building
 
-`make signoff` in this checkout:
+`make signoff` from a clean checkout with an empty `build/` builds the chip from synthesis:
+`make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, the scripted hold ECO (`make eco`),
+`pad-straps`, `final`, `gds-finish` (seal ring and fill) and `handoff`, then runs
+`signoff run signoff/stereo_chip.toml -j 8 --record` and `make -k final-checks`. A release run is
+one clean checkout of one commit from synthesis to `signoff run --release`.
 
-1. `make synth` synthesizes this checkout's RTL, for the equivalence check only.
-2. `make start-layout` extracts commit d8ddfca (`START_COMMIT` in `flow/eco.mk`) from the
-   repository's history into `build/start` with `git archive` and runs `make layout` there, with
-   that commit's RTL, constraints and flow. This is the layout of release 1.0.1, and
-   `build/start/build/flow/stage_sha1.txt` lists its stage checksums.
-3. `make metal-eco` copies the start's final database into this checkout's flow results and runs
-   the ECO: `eco_rewire.tcl` moves the test input of the gate that drives the 77 clock gates'
-   SCE pins from the `test_mode` net to the nearest leaf of the core scan-enable tree,
-   `eco_route_scratch.tcl` routes the two touched nets in a session that holds every other wire
-   as special wires, and `eco_splice.tcl` copies their new wires into the start database. No cell
-   is added, moved or resized. The flow's final report and GDS follow.
-4. `make gds-finish` and `make handoff` add the seal ring and fill and write the hand-off views.
-5. `signoff run signoff/stereo_chip.toml -j 8 --record` judges the result. Its `[frozen]` table
-   compares the final database with the start's (ports, pins, pin order, outline, placement,
-   clock tree and base layers). `make final-checks` adds the launch-off-capture gate simulation
-   on the ECO's netlist and on the start's, where it must fail, the XOR of the two sealed GDS,
-   which must be empty on every base layer, and the fill coupling check.
-
-The statement of work asks for an ECO's RTL change as a patch in `eco/` applied to a copy. Here
-the RTL in `rtl/` is release 1.1's, and the start layout comes from the release commit of 1.0.1
-in the repository's history, so that one checkout builds both.
+The metal-only ECO that release 1.1 was to be (`flow/eco.mk`, `flow/scripts/eco_rewire.tcl`,
+`eco_route_scratch.tcl` and `eco_splice.tcl`, `scripts/gds_xor.py`, and the cases
+`tests/cases/gds_xor_base_change.sh` and `loc_gate_pattern_start_layout.sh`) is no longer built:
+release 1.2 carries its change in a full layout. The files stay in the tree outside the build and
+CI, and they run at commit 3e6d758, where `make signoff` builds release 1.0.1's layout from commit
+d8ddfca in `build/start` and the ECO on it (`runs/release-1.1.rst`).
 
 The layout has no spare cells. A later logic change that needs a gate changes the base layers;
 a metal-only fix of logic needs spare gates and flops, inputs tied and marked don't-touch, placed
@@ -158,13 +147,27 @@ Open items are listed under Status. Known weaknesses:
 - The bench's reset and scan-enable checks bound into the RTL run only in `tb/run.sh`, since the
   sign-off bench takes no check that reaches inside the design. The false path to the host
   outputs in `loc` rests on the tester's mask and has no check.
-- In releases 1.0 and 1.0.1 the clock gates' test input is `test_mode`, so scan patterns do not
-  test the gate enables, and the registers behind them load on every capture in `loc`.
-  Release 1.1 changes this.
+- In release 1.0 the clock gates' test input is `test_mode`, so scan patterns do not test the
+  gate enables, and the registers behind them load on every capture in `loc`. Release 1.2
+  changes this.
 - No stuck-at or transition fault coverage has been measured, and no ATPG patterns exist. Random
   launch-off-capture patterns change only 44 of the 652 link-domain flops (route-4). The
   integration notes, section Scan test, say what the tester's patterns must reach (98% stuck-at
   and 90% transition coverage).
+- The sign-off command takes at most twelve bench runs, so `grid_access`, `bist_reset` and
+  `link_reset_points` run only in `make bench` and CI, on the RTL. They take no part in the
+  mutation check or the sign-off's gate-level simulation.
+- A grid write whose access meets the cycle in which a BIST request is accepted is answered as
+  done and neither performed nor flagged in GRID_WRITE_REFUSED, against the interface
+  specification (found by reading the RTL; it predates release 1.2 and is not mended). The BIST
+  run then overwrites the grids and sets CAL_INVALID.
+- The reset-domain crossing check reads the RTL in functional mode, one register at a time, and
+  sees neither the pads, scan nor the netlist. Nine classes of crossing are waived with reasons,
+  among them registers without reset qualified by a valid bit or pointer, clock gate latches,
+  the SRAM wrappers at a core reset, `A_BIST_EN`, and the TAP capturing BIST results in the
+  `jtag_tck` cycle where `rst_n` falls.
+- `test=link_reset_points` bounds the points lost at a link reset by 18, the host FIFO's 16, one
+  in the transmitter and one partly sent; the interface specification gives no such figure.
 - The synthesis ties every flop without a reset to its own tie cell.
 - The IDCODE's manufacturer field is 0, which integration must replace with an assigned code.
 - The scan shift and launch-off-capture simulations have zero delay with both clocks in phase, so
@@ -204,36 +207,37 @@ The test command, which continuous integration runs first:
     make test
 
 It runs `signoff run signoff/stereo_chip.toml --only lock,design,bench,coverage,mutants`: the lock
-check, the design description, the twelve testbench runs on the RTL, coverage and the mutation
-check.
+check, the design description, the twelve testbench runs on the RTL (the most that the command
+takes), coverage and the mutation check. CI also runs the bench runs beyond those twelve and the
+reset-domain crossing check.
 
 Other targets:
 
 | Target | What it does |
 | --- | --- |
 | `make bench` | builds the testbench with Verilator and runs every run, one line each |
+| `make bench-beyond-signoff` | the bench runs beyond the twelve that the sign-off command takes (`grid_access`, `bist_reset`, `link_reset_points`) and `bist_reset` with one BIST collar's reset clear 1 ns late |
+| `make reset-crossings`, `make reset-crossings-bad` | the reset-domain crossing check of the RTL: every register that samples a register whose clear it does not share must be cut by a soft reset mask or covered by a written reason (`tests/cases/reset_crossings_waivers.txt`), and the same on bad inputs and with a mask removed, which must fail |
 | `make synth`, `make floorplan`, `make place` | the flow up to each stage, work area `build/flow` |
 | `make place-image` | the placement picture |
-| `make cts`, `make grt`, `make route` | clock trees, global route, detailed route and filler cells (the start layout's stages; in this checkout they would run on release 1.1's RTL) |
+| `make cts`, `make grt`, `make route` | clock trees, global route, detailed route and filler cells |
 | `make eco` | the scripted hold ECO on the routed database (hold and slew repair on the extraction at sign-off's corner scaling, every net routed again, repairs on the new global routes, and a last round of setup sizing and hold and slew repair on the extracted wires) |
 | `make pad-straps` | moves the north and south pad straps clear of the other supply on a routed database |
 | `make final`, `make gds-finish` | the final database and GDS, then the seal ring and fill (`6_final_sealed.gds`) |
-| `make layout` | this checkout's synthesis, the start layout of release 1.0.1 in `build/start`, the metal-only ECO on it, seal ring and fill, and the hand-off views |
-| `make start-layout`, `make metal-eco` | the start layout from `START_COMMIT` alone, and the ECO on it |
+| `make layout` | every stage from synthesis to the sealed and filled GDS, and the hand-off views |
 | `make stage-sha1` | the sha1 of every stage's database and GDS (GDS with their header dates zeroed), for a run record |
-| `make eco-xor`, `make eco-xor-bad` | the XOR of the start's and the ECO's sealed GDS, which must be empty on every base layer and gives the changed area of each metal and via layer, and the same on a copy with an Activ box added, which must fail |
-| `make loc-gate-pattern-start` | the gate pattern on the start layout, which must fail |
 | `make fill-coupling`, `make fill-coupling-bad` | the drawn fill extracted with the sign-off rules and each mode timed with it, which fails where a worst path loses half of its slack, and the same on bad inputs |
+| `make insertion-delay-fill`, `make insertion-delay-fill-bad` | each clock's latest register and macro clock arrival from its pad at the slow corner on the extraction with the drawn fill (after `make fill-coupling`), which fails above 3.5 ns, and the same against a 0.5 ns limit, which must fail |
 | `make handoff`, `make handoff-readback` | the hand-off views in `build/flow/handoff`, and their read-back against the sign-off run |
 | `make chain-orders`, `make timing-reports` | the chain orders as a hand-off file, and the timing, IR and current density reports of the sign-off run |
 | `make bist-netlist` | the memory BIST procedure of the interface specification on the final netlist |
 | `make layout-image` | the routed layout picture |
 | `make signoff` | rebuilds everything from the checkout, runs `signoff run --record` whole and then `make final-checks` |
-| `make final-checks` | the own checks on the final layout and the sign-off run's files: floorplan and scan targets, insertion delay, reset X check, scan shift, launch-off-capture patterns, per-rail IR drop, supply current density, the gate pattern on the ECO and on the start layout, the base-layer XOR and the fill coupling |
+| `make final-checks` | the own checks on the final layout and the sign-off run's files: floorplan and scan targets, insertion delay, reset X check, scan shift, launch-off-capture patterns, per-rail IR drop, supply current density, the clock gate pattern, the fill coupling and the insertion delay with the drawn fill |
 | `make loc-pattern` | launch-off-capture patterns through every chain of the placed netlist |
-| `make loc-gate-pattern` | launch-off-capture patterns on the final netlist (`LOC_GATE_ODB` names another), in which each register behind a clock gate must hold at capture with its gate's enable low and load with it high; it fails where the gates take their test input from `test_mode`, as in releases 1.0 and 1.0.1 |
+| `make loc-gate-pattern` | launch-off-capture patterns on the final netlist (`LOC_GATE_ODB` names another), in which each register behind a clock gate must hold at capture with its gate's enable low and load with it high; it fails where the gates take their test input from `test_mode`, as in release 1.0 |
 | `make power-checks-bad`, `make gds-finish-bad`, `make loc-pattern-bad`, `make loc-gate-pattern-bad`, `make bist-netlist-bad`, `make handoff-readback-bad`, `make chain-orders-bad`, `make timing-reports-bad` | the own checks on spoiled inputs, each of which must fail |
-| `make exception-checks-bad`, `make window-turnover-bad`, `make cal-done-bad` | the bench on injected faults, each of which its checks must catch |
+| `make exception-checks-bad`, `make window-turnover-bad`, `make cal-done-bad` | the bench on injected faults, each of which its checks must catch (the exception checks include the soft reset masks and the triangulator's first stage) |
 | `make insertion-delay` | the project's own insertion delay check after the clock tree, on the placement estimate; `make final-checks` runs it on the final database with the sign-off run's extraction, and `make insertion-delay-bad` must fail without that extraction |
 | `make mutant-proofs` | the equivalence proofs of the mutation check's survivors, each with a case that must fail (SymbiYosys, outside CI) |
 | `make early` | `signoff run --early` on the placed database |

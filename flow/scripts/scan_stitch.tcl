@@ -199,12 +199,14 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
   set start $end
 }
 
-# A band without link_clk flops trades its flop nearest the closest band
-# for that band's nearest link_clk flop, so every chain can end on one.
+# A band without a link_clk flop that can end a chain trades its flop nearest
+# the closest band for that band's nearest such flop, so every chain can end on
+# one. A synchronizer's first stage cannot end a chain.
 proc link_positions { band } {
   set positions {}
   for { set index 0 } { $index < [llength $band] } { incr index } {
-    if { $::scan_domain([lindex $band $index]) == "link_clk" } {
+    set inst [lindex $band $index]
+    if { $::scan_domain($inst) == "link_clk" && ![is_first_stage $inst] } {
       lappend positions $index
     }
   }

@@ -251,11 +251,17 @@ if { [catch { repair_design -verbose -slew_margin 10 -cap_margin 10 } message] }
 # Run repeat-1 kept a sg13g2_buf_1 on 200 fF of the column tracker's bin
 # select and missed setup by 0.049 ns at sign-off. Sizing and pin swaps
 # only, so that the reroute below stays small, and ahead of the hold repair,
-# which keeps the setup slack that it finds.
+# which keeps the setup slack that it finds. The host port's nets are freed
+# for it, as in the rounds before, since a kept net stopped it with ODB-0372
+# in run rebuild-1, and kept again against hold delay.
+set ::host_port_release 1
+source [file join [file dirname [info script]] host_port_nets.tcl]
 if { [catch { repair_timing -setup -setup_margin 0.0 -hold_margin $::env(ECO_HOLD_MARGIN) \
                 -skip_buffering -skip_buffer_removal -skip_gate_cloning -verbose } message] } {
   lappend last_round_refusals "repair_timing -setup: $message"
 }
+set ::host_port_release 0
+source [file join [file dirname [info script]] host_port_nets.tcl]
 if { [catch { repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0.0 -verbose } message] } {
   lappend last_round_refusals "repair_timing: $message"
 }

@@ -172,8 +172,8 @@ if keepout_file:
         raise SystemExit(f"gds_finish: {keepout_file} lists no wire")
     critical = {key: pya.Region(items).merged() for key, items in boxes.items()}
     for kind in keepout_distances:
-        count = sum(len(items) for key, items in boxes.items() if key[0] == kind)
-        report(f"keep-out: {count} {kind} wire shapes")
+        shape_count = sum(len(items) for key, items in boxes.items() if key[0] == kind)
+        report(f"keep-out: {shape_count} {kind} wire shapes")
 metal_order = [8, 10, 30, 50, 67, 126, 134]
 
 

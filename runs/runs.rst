@@ -239,6 +239,26 @@ The flow's placement and global-route estimates are compared with sign-off on th
      - not run (same fill density as release-1.0.1 by an own count)
      - `release-1.1`_
 
+   * - rebuild-1
+     - full layout of release 1.2's RTL without the collar's last change, in the working checkout; sign-off timing, fill and insertion delay
+     - +0.179 (func, ``host_ready``), sign-off
+     - 0
+     - +0.112
+     - 0 on every layer
+     - 109,759 cells at global routing
+     - see its record
+     - `rebuild-1`_
+
+   * - release-1.2
+     - five clean clones stopped or failed before detailed routing or the fill; the clone of c988565 was routing at this commit
+     - not reached
+     - not reached
+     - not reached
+     - 0 on every layer (c988565, global routing)
+     - not reached
+     - not run
+     - `release-1.2`_
+
 .. _place-1: place-1.rst
 .. _place-2: place-2.rst
 .. _place-3: place-3.rst
@@ -260,3 +280,5 @@ The flow's placement and global-route estimates are compared with sign-off on th
 .. _metal-eco-2: metal-eco-2.rst
 .. _release-1.0.1: release-1.0.1.rst
 .. _release-1.1: release-1.1.rst
+.. _rebuild-1: rebuild-1.rst
+.. _release-1.2: release-1.2.rst

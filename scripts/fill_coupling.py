@@ -543,6 +543,9 @@ def main():
     parser.add_argument("--threads", type=int, default=2, help="threads of each timing session")
     parser.add_argument("--reuse", action="store_true", help="keep the finished extractions and sessions of an earlier run")
     arguments = parser.parse_args()
+    # the timing sessions run in folders of their own
+    for name in ("folder", "odb", "gds", "gds_finish", "work"):
+        setattr(arguments, name, os.path.abspath(getattr(arguments, name)))
 
     lines = []
 

@@ -1,0 +1,149 @@
+=========
+rebuild-1
+=========
+
+The first full layout of release 1.2's RTL, built in the working checkout to judge the new RTL and
+the new fill before the release run. Its RTL is that of commits f92e61b and 0869c08: the grid
+access, the elastic triangulator, the soft reset masks and ``A_BIST_EN`` without reset, but not
+the collar's wait for its own command (6316743). Synthesis and placement ran on the flow of
+8624e8c. The make chain was stopped by mistake during global routing, whose OpenROAD session ran
+to its end; the later stages ran on the flow of 7c29e91 (``make route eco pad-straps final
+gds-finish handoff``), and the fill again on that of c988565 after the first attempt failed.
+It is not a release run.
+
+Layout
+======
+
+.. code-block:: text
+
+   3_5_place_dp   Total cells: 101757
+   4_1_cts        Clock net "core_clk_core_regs" for registers has 8650 sinks.
+                  Clock net "u_core/u_triangulator/slot_clk\[9\]" has 128 sinks.
+   5_1_grt        Total           3831934        778881           20.33%       0 /  0 /  0
+                  [INFO GRT-0018] Total wirelength: 7591600 um
+                  worst slack max -0.18   worst slack min 0.13
+   5_2_route      [INFO ANT-0002] Found 0 net violations.
+   5_4_eco        ECO: last round refused, repair_timing -setup: ODB-0372
+                  After the ECO: worst slack max -0.30   worst slack min 0.11
+
+The placement, tree and routes were judged before the detailed route: no overflow on any layer,
+hold repaired to +0.13 ns at global routing. The ECO's figures are on the flow constraints, which
+time the shift paths at the at-speed period and read the critical paths slower than sign-off.
+
+The ECO's last round stopped its setup repair at its thirtieth step:
+
+.. code-block:: text
+
+   [ERROR ODB-0372] Attempt to disconnect iterm u_core/_4137_/B of dont_touch net u_core/net29093
+   ECO: last round refused, repair_timing -setup: ODB-0372
+
+The round keeps the nets from ``host_ready`` to the host output registers against hold delay,
+and it kept them through its setup repair too, which the rounds before it do not. The repair
+reached a kept net while sizing ``host_ready``'s path, the chip's worst. Commit c988565 frees
+the nets for the setup repair and keeps them again for the hold repair. The same ECO with that
+change, run on a copy of this build's routed database (branch eco-last-round), is given below.
+
+Sign-off timing
+===============
+
+``signoff run signoff/stereo_chip.toml --only corners,parasitics,slack,clocks`` on the final
+database: 4 passed (slack 78 of 78 items, clocks 32 of 32). Worst slack in ns, from the check's
+own reports:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Mode
+     - slow, setup / hold
+     - typical, setup / hold
+     - fast, setup / hold
+   * - func, bist
+     - +0.179 / +0.112
+     - +1.853 / +0.122
+     - +2.670 / +0.114
+   * - shift
+     - +2.349 / +0.112
+     - +3.706 / +0.122
+     - +3.869 / +0.114
+   * - loc
+     - +0.253 / +0.112
+     - +3.195 / +0.122
+     - +3.869 / +0.114
+
+The worst setup path is ``host_ready`` to ``host_last`` (+0.179 ns), then the crossbar's
+``group_select`` from the window loader (+0.253 ns). Release-1.0.1 had +0.275 ns on
+``host_ready``.
+
+``scripts/insertion_delay.tcl`` on the final database with the sign-off extraction:
+
+.. code-block:: text
+
+   clock     corner sinks      count  min_ns mean_ns  max_ns
+   core_clk  slow  register   11700   2.459   2.677   3.242
+   core_clk  slow  macro         12   2.207   2.370   2.459
+   link_clk  slow  register     653   0.861   1.967   3.135
+   core_clk  fast  register   11700   1.054   1.137   1.321
+   link_clk  fast  register     653   0.311   0.812   1.293
+
+Fill
+====
+
+The first ``make gds-finish`` stopped after Metal1 with ``TypeError: 'int' object is not
+callable`` at ``gds_finish.py`` line 237: the keep-out report's new variable took the name of the
+function that counts fill shapes. Commit c988565 renames it, and the fill ran again:
+
+.. code-block:: text
+
+   gds_finish: keep-out: 140824 clock wire shapes (85 s)
+   gds_finish: keep-out: 56514 data wire shapes (85 s)
+   gds_finish: metal1: 552411 shapes in 6 sizes, 28.4% to 41.7% (296 s)
+   gds_finish: metal2: 262875 shapes in 21 sizes, 13.9% to 37.0% (880 s)
+   gds_finish: metal3: 155790 shapes in 23 sizes, 31.0% to 43.4% (1316 s)
+   gds_finish: metal4: 185283 shapes in 26 sizes, 28.6% to 49.3% (1649 s)
+   gds_finish: metal5: 172488 shapes in 27 sizes, 27.3% to 51.4% (1950 s)
+   gds_finish: topmetal1: 12490 shapes in 11 sizes, 31.1% to 44.0% (2073 s)
+   gds_finish: topmetal2: 13440 shapes in 18 sizes, 25.5% to 39.1% (2230 s)
+
+Clock wires are 71% of the keep-out's shapes, which is why the clock wires keep 1 um on their own
+layer like the data wires (commit 7c29e91).
+
+Fill coupling and insertion delay with the fill
+===============================================
+
+``make fill-coupling`` first failed on a relative ``SIGNOFF_OUT``, which its timing sessions,
+run in folders of their own, could not open; the script now makes every path absolute. Run
+again on this build's sign-off extraction, the drawn fill adds 91.2 pF to 904.5 pF of wire
+(10.1%), and the check fails:
+
+.. code-block:: text
+
+   mode   check   signoff    bound     fill     20_worst_bound      20_worst_fill
+   func   setup     0.179   -2.202    0.120    -2.091.. +0.241    -0.137.. +0.067
+   func   hold      0.114    0.110    0.123    +0.008.. +0.108    -0.001.. +0.035
+   shift  setup     2.349    1.599    2.295    -0.750.. +0.302    -0.135.. +0.039
+   loc    setup     0.253   -2.202    0.120    -2.682.. -0.372    -0.190.. +0.011
+   bist   setup     0.179   -2.202    0.120    -2.091.. +0.241    -0.137.. +0.067
+   FAIL: loc setup: worst slack 0.253 ns falls to 0.120 ns with the fill, more than half of it
+
+Every mode keeps positive slack with the fill (+0.120 ns setup, +0.123 ns hold), but ``loc``
+loses 0.133 ns of its 0.253 ns, and some of the 20 worst endpoints lose 0.19 ns. The 1 um
+keep-out on the wire's own layer leaves the fill on the layers above and below the critical
+wires, which the keep-out of release-1.0.1 kept clear and which took only 0.05 ns there. Not yet
+tried: the adjacent-layer keep-out again for the nets of the few paths under about 0.5 ns, a
+small share of the 56,514 data shapes, at little cost in density.
+
+``make insertion-delay-fill`` (``scripts/insertion_delay.tcl`` on the extraction with the drawn
+fill, slow corner) passes, and the same against a 0.5 ns limit (``make
+insertion-delay-fill-bad``) fails as it must:
+
+.. code-block:: text
+
+   clock     corner sinks      count  min_ns mean_ns  max_ns
+   core_clk  slow  register   11700   2.599   2.810   3.322
+   core_clk  slow  macro         12   2.292   2.448   2.545
+   link_clk  slow  register     653   0.922   2.099   3.355
+   PASS: insertion delay of core_clk and link_clk within 3.5 ns at slow
+
+The fill adds 0.080 ns to ``core_clk`` and 0.220 ns to ``link_clk`` (3.242 and 3.135 ns
+without it).

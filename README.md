@@ -21,33 +21,30 @@ Release 1.0 (`doc/release-1.0.rst`) is signed off: `make signoff` from a clean c
 release-1.0, layout of commit 383bc12) gave SIGNOFF PASS in the whole sign-off run and with
 `--release`, and `make final-checks` passed. The table below gives that run's figures.
 
-This checkout is the work towards releases 1.0.1 and 1.1, and neither is signed off yet:
+This checkout is release 1.2, which is not signed off yet. It is a new layout from synthesis, and
+its RTL differs from release 1.0's in five ways: grid words are read over SPI with RUN at 1 and
+are written and read during CORE_RESET; `A_BIST_EN` has no reset and changes only an idle edge
+after the collar's last access, on an `rst_n` too; the triangulator's stages are elastic, so the
+points still in the core leave after a LINK_RESET; every register outside a soft reset reads the
+flops that the reset clears through a mask; and the clock gates' test input comes from the core
+scan enable (the change that release 1.1 was to make as a metal-only ECO). The fill keeps 1 um
+from clock and setup-critical wires on their own layer, and `make final-checks` also times both
+clock trees on the extraction with the drawn fill.
 
-- Release 1.0.1 is the chip of release 1.0 rebuilt from commit d8ddfca, with the setup round
-  on the extracted wires in the hold ECO (commit 5a16e39) and the fill kept away from clock and
-  setup-critical wires. Its release run (`runs/release-1.0.1.rst`), a clean clone of d8ddfca, built
-  the layout in 3 h 33 min. A second clean build of the same commit, the start layout of the 1.1
-  run, gave the same sha1 at every stage but the global route's (the pin access index of its
-  antenna diodes, `runs/repeat-2.rst`), and the same sealed GDS byte for byte. Its whole sign-off
-  run with `--release` fails on DRC alone: the fill's keep-out takes Metal2 below the kit's 35%
-  global density (33.6%) and 18 windows of 800 um over the routed core below 25% on Metal2,
-  Metal3 and Metal4. The other 29 checks pass, with worst setup +0.275 ns (`host_ready` at the
-  slow corner, func) and worst hold +0.103 ns. Commit d8ddfca is therefore not releasable, and
-  release 1.0.1 needs a new commit with a fill that meets the density rules.
-- Release 1.1 drives the clock gates' test input from the core scan enable, as a metal-only ECO
-  on the layout of release 1.0.1. `make` in this checkout builds that start layout from commit
-  d8ddfca in `build/start` and then the ECO on it (below). Its release run
-  (`runs/release-1.1.rst`), a clean clone of commit 3e6d758, built the start and the ECO in
-  4 h 22 min. The final database equals that of run metal-eco-2 (`runs/metal-eco-2.rst`), which
-  passed every sign-off check it ran (all but DRC), and the sealed GDS has sha256
-  `9aeff657ba9de83681d8fea99a1ef8663d09c362f42cf4e776afe77ea627e0f4`. Its fill reuses the start's
-  keep-out list, so it can be expected to miss the same density rules (not yet measured); its
-  whole sign-off run with `--release` was started and stopped before its DRC ended, and `make
-  final-checks` has not been run. The start commit (`START_COMMIT`) must move to the new release
-  commit of 1.0.1.
+- Release run (`runs/release-1.2.rst`): a clean clone of commit c988565 with an empty `build/`.
+  It was still building when this commit was made. Four earlier release clones were stopped or
+  failed, each for a fault that the next commit mends (the record lists them).
+- Development build (`runs/rebuild-1.rst`): the same RTL but for the BIST collar's last change,
+  built in the working checkout. Sign-off's timing checks pass on it (worst setup +0.179 ns at
+  `host_ready`, worst hold +0.112 ns), the insertion delay is 3.242 ns (`core_clk`) and
+  3.135 ns (`link_clk`) without fill, and its fill meets the global densities (Metal2 37.0%).
+  Its DRC, LVS and fill coupling are in its record.
 
-Items not signed off at this commit: the whole sign-off, `--release` and `make final-checks` of
-releases 1.0.1 and 1.1, and the release notes with their sealed GDS checksums.
+Releases 1.0.1 and 1.1 were never released. Commit d8ddfca's fill breaks the kit's density rules
+(`runs/release-1.0.1.rst`), and release 1.2 carries 1.1's change in its base layers.
+
+Items not signed off at this commit: release 1.2's whole sign-off, `--release` and
+`make final-checks`, and its release note with the sealed GDS checksum.
 
 | Target (the specification's) | Measured | Run, commit |
 | --- | --- | --- |

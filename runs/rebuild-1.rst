@@ -9,7 +9,7 @@ the collar's wait for its own command (6316743). Synthesis and placement ran on 
 8624e8c. The make chain was stopped by mistake during global routing, whose OpenROAD session ran
 to its end; the later stages ran on the flow of 7c29e91 (``make route eco pad-straps final
 gds-finish handoff``), and the fill again on that of c988565 after the first attempt failed.
-It is not a release run.
+It is not a release run. ``runs/rebuild-1.png`` is its routed layout (``make layout-image``).
 
 Layout
 ======
@@ -42,6 +42,13 @@ and it kept them through its setup repair too, which the rounds before it do not
 reached a kept net while sizing ``host_ready``'s path, the chip's worst. Commit c988565 frees
 the nets for the setup repair and keeps them again for the hold repair. The same ECO with that
 change, run on a copy of this build's routed database (branch eco-last-round), is given below.
+
+The ECO with the host port's nets freed for the last round's setup repair ran on a copy of this
+build's routed database (branch eco-last-round, ``make eco pad-straps final``): no refusal,
+37 cells new or resized in the last round against 28, and the same flow figures after the ECO
+(-0.30 ns setup on the crossbar's ``group_select``, +0.11 ns hold). Sign-off's slack check
+(``--only corners,parasitics,slack``) passes on it with worst setup +0.194 ns at ``host_last``
+in func against +0.179 ns here; ``loc`` keeps +0.253 ns and hold +0.112 ns.
 
 Sign-off timing
 ===============
@@ -147,3 +154,28 @@ insertion-delay-fill-bad``) fails as it must:
 
 The fill adds 0.080 ns to ``core_clk`` and 0.220 ns to ``link_clk`` (3.242 and 3.135 ns
 without it).
+
+Density
+=======
+
+``signoff run signoff/stereo_chip.toml --only drc,lvs`` on this build's sealed GDS. Its density
+deck finished; the kit's extra rules and LVS were still running when this record was written, so
+neither DRC nor LVS has a verdict here. The density report:
+
+.. code-block:: text
+
+   Metal1     Density % = 41.70%  [Min = 35.00%,  Max = 60.00%]
+   Metal2     Density % = 36.98%  [Min = 35.00%,  Max = 60.00%]
+   Metal3     Density % = 43.42%  [Min = 35.00%,  Max = 60.00%]
+   Metal4     Density % = 49.30%  [Min = 35.00%,  Max = 60.00%]
+   Metal5     Density % = 51.39%  [Min = 35.00%,  Max = 60.00%]
+   M3Fil.h  window_bbox_um    : (1200.000,1200.000) - (2000.000,2000.000)
+            ratio_percent     : 24.237
+            limit_percent     : 25.000 (min)
+
+Every global density passes, and one 800 um window fails, on Metal3 over the matcher in the
+middle of the core, 0.76 points (4,881 um2) short. Release-1.0.1's fill failed Metal2's global
+density and 18 windows on Metal2 to Metal4. The fill's target per 200 um tile is 45%, so the
+window is short because the keep-out leaves too little free Metal3 there. Not yet tried: filling
+the tiles of a window that would fall short a second time with the data wires' keep-out left
+out, which keeps the keep-out everywhere else.

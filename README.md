@@ -36,9 +36,13 @@ clock trees on the extraction with the drawn fill.
   failed, each for a fault that the next commit mends (the record lists them).
 - Development build (`runs/rebuild-1.rst`): the same RTL but for the BIST collar's last change,
   built in the working checkout. Sign-off's timing checks pass on it (worst setup +0.179 ns at
-  `host_ready`, worst hold +0.112 ns), the insertion delay is 3.242 ns (`core_clk`) and
-  3.135 ns (`link_clk`) without fill, and its fill meets the global densities (Metal2 37.0%).
-  Its DRC, LVS and fill coupling are in its record.
+  `host_ready`, worst hold +0.112 ns). The insertion delay is 3.242 ns (`core_clk`) and
+  3.135 ns (`link_clk`) without fill and 3.322 and 3.355 ns with the drawn fill extracted, so
+  `make insertion-delay-fill` passes. Two misses remain on it, and the release run can be
+  expected to show them too: the kit's density deck finds one 800 um window of Metal3 at 24.24%
+  against 25% (M3Fil.h; every global density passes, Metal2 at 36.98%), and `make
+  fill-coupling` fails because the fill takes `loc`'s worst setup slack from +0.253 to
+  +0.120 ns, more than half of it. Its DRC's other rules and LVS did not finish.
 
 Releases 1.0.1 and 1.1 were never released. Commit d8ddfca's fill breaks the kit's density rules
 (`runs/release-1.0.1.rst`), and release 1.2 carries 1.1's change in its base layers.
@@ -66,7 +70,8 @@ Items not signed off at this commit: release 1.2's whole sign-off, `--release` a
 | Supply current density under 70% of the DC limit | worst 36.6% of the DC limit (VSS, a Metal1 wire), VDD 26.1% | release-1.0, 383bc12, `make final-checks` |
 | DRC and LVS clean, GDS with seal ring and fill | LVS passes on the sealed and filled GDS, and the kit's deck finds no marker. Sign-off leaves out the recommended Pad.fR markers inside the kit's pad cells | release-1.0, 383bc12, sign-off drc and lvs |
 
-The sign-off extraction leaves the metal fill out. Measured on the layout of repeat-1
+The sign-off extraction leaves the metal fill out; for release 1.2 see its development build
+above. Measured on the layout of repeat-1
 (`runs/fill-coupling.rst`), the fill as release 1.0 drew it added 11.2% to the wire capacitance,
 took 0.47 ns from the worst setup path and delayed both clocks by 0.20 ns. Release 1.0's own
 layout was not measured, so its +0.241 ns and 3.347 ns above do not include the fill, and with a

@@ -41,10 +41,10 @@ The round keeps the nets from ``host_ready`` to the host output registers agains
 and it kept them through its setup repair too, which the rounds before it do not. The repair
 reached a kept net while sizing ``host_ready``'s path, the chip's worst. Commit c988565 frees
 the nets for the setup repair and keeps them again for the hold repair. The same ECO with that
-change, run on a copy of this build's routed database (branch eco-last-round), is given below.
+change, run on a copy of this build's routed database, is given below.
 
 The ECO with the host port's nets freed for the last round's setup repair ran on a copy of this
-build's routed database (branch eco-last-round, ``make eco pad-straps final``): no refusal,
+build's routed database (``make eco pad-straps final`` with c988565's ``eco_hold.tcl``): no refusal,
 37 cells new or resized in the last round against 28, and the same flow figures after the ECO
 (-0.30 ns setup on the crossbar's ``group_select``, +0.11 ns hold). Sign-off's slack check
 (``--only corners,parasitics,slack``) passes on it with worst setup +0.194 ns at ``host_last``

@@ -158,9 +158,10 @@ without it).
 Density
 =======
 
-``signoff run signoff/stereo_chip.toml --only drc,lvs`` on this build's sealed GDS. Its density
-deck finished; the kit's extra rules and LVS were still running when this record was written, so
-neither DRC nor LVS has a verdict here. The density report:
+``signoff run signoff/stereo_chip.toml --only drc,lvs`` on this build's sealed GDS. LVS passes
+(``PASS  lvs  23 of 23 items passed, 4192 s``). The density deck finished, and the kit's extra
+rules were still running when this record was written, so DRC has no verdict here. The density
+report:
 
 .. code-block:: text
 

@@ -54,8 +54,9 @@ commit mends:
 State of the run on c988565
 ===========================
 
-At the time of this commit the run had finished global routing (``5_1_grt.odb`` at 12:34) and was
-routing. Its layout, checksums, sign-off and ``make final-checks`` are not recorded yet.
+At the time of this commit the run had finished detailed routing (``5_2_route.odb`` at 13:25) and
+was in the hold ECO. Its layout, checksums, sign-off and ``make final-checks`` are not recorded
+yet.
 
 .. code-block:: text
 

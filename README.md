@@ -42,7 +42,8 @@ clock trees on the extraction with the drawn fill.
   expected to show them too: the kit's density deck finds one 800 um window of Metal3 at 24.24%
   against 25% (M3Fil.h; every global density passes, Metal2 at 36.98%), and `make
   fill-coupling` fails because the fill takes `loc`'s worst setup slack from +0.253 to
-  +0.120 ns, more than half of it. Its DRC's other rules and LVS did not finish.
+  +0.120 ns, more than half of it. LVS passes on it; the DRC deck's other rules did not
+  finish.
 
 Releases 1.0.1 and 1.1 were never released. Commit d8ddfca's fill breaks the kit's density rules
 (`runs/release-1.0.1.rst`), and release 1.2 carries 1.1's change in its base layers.

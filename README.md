@@ -32,8 +32,9 @@ from clock and setup-critical wires on their own layer, and `make final-checks` 
 clock trees on the extraction with the drawn fill.
 
 - Release run (`runs/release-1.2.rst`): a clean clone of commit c988565 with an empty `build/`.
-  It was still building when this commit was made. Four earlier release clones were stopped or
-  failed, each for a fault that the next commit mends (the record lists them).
+  It had reached its hold ECO when this commit was made and was stopped there, and it carries
+  the fill of the development build below. Four earlier release clones were stopped or failed,
+  each for a fault that the next commit mends (the record lists them).
 - Development build (`runs/rebuild-1.rst`): the same RTL but for the BIST collar's last change,
   built in the working checkout. Sign-off's timing checks pass on it (worst setup +0.179 ns at
   `host_ready`, worst hold +0.112 ns). The insertion delay is 3.242 ns (`core_clk`) and

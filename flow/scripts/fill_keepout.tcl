@@ -2,8 +2,10 @@
 # of each path whose setup slack at the slow corner is under
 # FILL_KEEPOUT_SLACK on the extracted wires. Fill at its normal spacing
 # added 11% to the wire capacitance and took 0.47 ns from the worst setup
-# path of run repeat-1, and 0.2 ns of insertion delay. Each line gives the
-# class (clock or data), the layer number and the box.
+# path of run repeat-1, and 0.2 ns of insertion delay. Nets of paths under
+# FILL_CRITICAL_SLACK are critical, which also keeps fill off the layers
+# above and below them. Each line gives the class (clock, critical or
+# data), the layer number and the box.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 set block [ord::get_db_block]
@@ -23,22 +25,35 @@ foreach net [$block getNets] {
 set clock_nets [dict size $critical]
 
 set slack_limit $::env(FILL_KEEPOUT_SLACK)
+set critical_limit $::env(FILL_CRITICAL_SLACK)
 set paths [find_timing_paths -path_delay max -corner slow -group_path_count 1000000 \
   -endpoint_path_count 1 -slack_max $slack_limit]
+set critical_paths 0
 foreach path $paths {
+  set kind data
+  if { [get_property $path slack] < $critical_limit } {
+    set kind critical
+    incr critical_paths
+  }
   foreach point [get_property $path points] {
     set net [get_nets -quiet -of_objects [get_property $point pin]]
     if { $net == "" } {
       continue
     }
     set net [sta::sta_to_db_net $net]
-    if { $net != "NULL" && ![$net isSpecial] && ![dict exists $critical [$net getName]] } {
-      dict set critical [$net getName] [list data $net]
+    if { $net == "NULL" || [$net isSpecial] } {
+      continue
+    }
+    set name [$net getName]
+    if { ![dict exists $critical $name] || ($kind == "critical" && [lindex [dict get $critical $name] 0] == "data") } {
+      dict set critical $name [list $kind $net]
     }
   }
 }
-puts [format "Fill keep-out: %d clock nets and %d nets on %d paths under %.2f ns of setup slack" \
-  $clock_nets [expr { [dict size $critical] - $clock_nets }] [llength $paths] $slack_limit]
+set critical_nets [llength [lsearch -all -index 0 [dict values $critical] critical]]
+puts [format "Fill keep-out: %d clock nets, %d nets on %d paths under %.2f ns of setup slack, %d of them on %d paths under %.2f ns" \
+  $clock_nets [expr { [dict size $critical] - $clock_nets }] [llength $paths] $slack_limit \
+  $critical_nets $critical_paths $critical_limit]
 
 # every wire and via shape of those nets, in database units
 set layers {Metal1 8 Metal2 10 Metal3 30 Metal4 50 Metal5 67}

@@ -147,16 +147,16 @@ metals = [
     ("topmetal1", 126, 3.5, 0.40, 5.0, [(13.0, 13.0, 9.5, 9.5)]),
     ("topmetal2", 134, 3.5, 0.40, 5.0, [(13.0, 13.0, 9.5, 9.5)]),
 ]
-staging = layout.create_cell("stereo_chip_fill_staging")
-placeholder = layout.create_cell("stereo_chip_fill_placeholder")
 # critical wires
 # Fill at the normal spacing added 11% to the wire capacitance in run
-# repeat-1, so it keeps 1 um from clock and setup-critical wires on their own
-# layer. Keeping 2 um, and 1 um on the layers above and below, left Metal2 to
-# Metal4 under the density rules in run release-1.0.1, and a trial on that
-# layout with 1 um on the own layer met them by under a point on Metal3, so
-# the clock wires get no more than the data wires.
-keepout_distances = {"clock": (1.0, 0.0), "data": (1.0, 0.0)}
+# repeat-1, so it keeps 1 um from clock and timing-critical wires on their
+# own layer. Keeping 2 um, and 1 um on the layers above and below, left Metal2
+# to Metal4 under the density rules in run release-1.0.1, so only the nets of
+# the few paths closest to their limit keep the fill off the layers above and
+# below as well. Run rebuild-1 kept 1 um from every path under 1 ns and still
+# left one Metal3 window over the matcher at 24.2%, so windows that would
+# fall under 26% are filled again without the data wires' keep-out.
+keepout_distances = {"clock": (1.0, 0.0), "critical": (1.0, 1.0), "data": (1.0, 0.0)}
 critical = {}
 if keepout_file:
     boxes = {}
@@ -177,65 +177,123 @@ if keepout_file:
 metal_order = [8, 10, 30, 50, 67, 126, 134]
 
 
-def critical_keepout(number, window):
+def critical_keepout(number, window, kinds):
     region = pya.Region()
     index = metal_order.index(number)
     below = metal_order[index - 1] if index > 0 else None
     above = metal_order[index + 1] if index + 1 < len(metal_order) else None
-    for kind, (same, adjacent) in keepout_distances.items():
+    for kind in kinds:
+        same, adjacent = keepout_distances[kind]
         for other, distance in ((number, same), (below, adjacent), (above, adjacent)):
             if distance > 0 and (kind, other) in critical:
                 region += (critical[(kind, other)] & pya.Region(window)).sized(um(distance))
     return region
 
 
+def fill_tile(name, number, distance, smallest, passes, tile, kinds, wanted, shapes_by_size):
+    window = tile.enlarged(um(distance + 1.0))
+    existing = shapes(number, 0, window)
+    keepout = (existing + shapes(number, 2, window)).sized(um(distance))
+    keepout += shapes(number, 23, window) + shapes(160, 0, window) + block_outlines(number) + critical_keepout(number, tile.enlarged(um(3.0)), kinds)
+    free = ((fill_area - keepout) & pya.Region(tile)).snapped(um(0.005), um(0.005))
+    filled = 0
+    arrays = []
+    for step, (pitch_x, pitch_y, width, height) in enumerate(passes):
+        if wanted <= 0 or free.is_empty():
+            break
+        left = pya.Region()
+        footprint = pya.Box(0, 0, um(pitch_x), um(pitch_y))
+        staging.fill_region(free, placeholder.cell_index(), footprint, None, left, pya.Vector(), None, pya.Box())
+        free = left
+        placed = sum(instance.size() for instance in staging.each_inst())
+        if placed == 0:
+            continue
+
+        # squares of the first pass on a 0.1 um step, which keeps the fill cells few
+        if step == 0 and placed * width * height > wanted:
+            width = height = max(smallest, math.floor(math.sqrt(wanted / placed) * 10) / 10)
+        key = (pitch_x, pitch_y, width, height)
+        if key not in shapes_by_size:
+            cell = layout.create_cell(f"stereo_chip_fill_{name}_" + "_".join(str(round(value * 1000)) for value in key))
+            left_edge = (pitch_x - width) / 2
+            bottom_edge = (pitch_y - height) / 2
+            cell.shapes(layer(number, 22)).insert(pya.Box(um(left_edge), um(bottom_edge), um(left_edge + width), um(bottom_edge + height)))
+            shapes_by_size[key] = cell
+        for instance in staging.each_inst():
+            array = instance.cell_inst
+            array.cell_index = shapes_by_size[key].cell_index()
+            arrays.append(array)
+        staging.clear_insts()
+        wanted -= placed * width * height
+        filled += placed * width * height
+    return filled, arrays
+
+
+# density windows
+# The kit's deck steps 800 um windows by 400 um from the die's lower left
+# corner and adds a last row and column that end on the die's edges. A
+# window's density is estimated from its tiles, each taken as uniform.
+def window_starts(low, high, size, step):
+    starts = list(range(low, max(high - size, low) + 1, step))
+    if starts[-1] + size < high:
+        starts.append(high - size)
+    return starts
+
+
+density_windows = [pya.Box(x, y, x + um(800.0), y + um(800.0)) & die
+                   for x in window_starts(die.left, die.right, um(800.0), um(400.0))
+                   for y in window_starts(die.bottom, die.top, um(800.0), um(400.0))]
+window_target = 0.26
+
+
+def window_density(window, tile_list, metal_by_tile):
+    total = 0.0
+    for tile, metal in zip(tile_list, metal_by_tile):
+        overlap = tile & window
+        if not overlap.empty():
+            total += metal * overlap.area() / (tile & die).area()
+    return total / (window.area() * dbu * dbu)
+
+
+staging = layout.create_cell("stereo_chip_fill_staging")
+placeholder = layout.create_cell("stereo_chip_fill_placeholder")
 die_area = die.area() * dbu * dbu
 for name, number, distance, target, smallest, passes in metals if with_fill else []:
     shapes_by_size = {}
-    blocked = block_outlines(number)
-    existing_area = 0
-    filled_area = 0
-    for tile in tiles():
-        window = tile.enlarged(um(distance + 1.0))
-        existing = shapes(number, 0, window)
-        inside = (existing & pya.Region(tile)).merged().area() * dbu * dbu
-        existing_area += inside
-        keepout = (existing + shapes(number, 2, window)).sized(um(distance))
-        keepout += shapes(number, 23, window) + shapes(160, 0, window) + blocked + critical_keepout(number, tile.enlarged(um(3.0)))
-        free = ((fill_area - keepout) & pya.Region(tile)).snapped(um(0.005), um(0.005))
+    tile_list = list(tiles())
+    existing_by_tile = []
+    filled_by_tile = []
+    arrays_by_tile = []
+    for tile in tile_list:
+        inside = (shapes(number, 0, tile.enlarged(um(distance + 1.0))) & pya.Region(tile)).merged().area() * dbu * dbu
         wanted = target * (tile & die).area() * dbu * dbu - inside
-        for step, (pitch_x, pitch_y, width, height) in enumerate(passes):
-            if wanted <= 0 or free.is_empty():
-                break
-            left = pya.Region()
-            footprint = pya.Box(0, 0, um(pitch_x), um(pitch_y))
-            staging.fill_region(free, placeholder.cell_index(), footprint, None, left, pya.Vector(), None, pya.Box())
-            free = left
-            placed = sum(instance.size() for instance in staging.each_inst())
-            if placed == 0:
-                continue
+        filled, arrays = fill_tile(name, number, distance, smallest, passes, tile, keepout_distances, wanted, shapes_by_size)
+        existing_by_tile.append(inside)
+        filled_by_tile.append(filled)
+        arrays_by_tile.append(arrays)
 
-            # squares of the first pass on a 0.1 um step, which keeps the fill cells few
-            if step == 0 and placed * width * height > wanted:
-                width = height = max(smallest, math.floor(math.sqrt(wanted / placed) * 10) / 10)
-            key = (pitch_x, pitch_y, width, height)
-            if key not in shapes_by_size:
-                cell = layout.create_cell(f"stereo_chip_fill_{name}_" + "_".join(str(round(value * 1000)) for value in key))
-                left_edge = (pitch_x - width) / 2
-                bottom_edge = (pitch_y - height) / 2
-                cell.shapes(layer(number, 22)).insert(pya.Box(um(left_edge), um(bottom_edge), um(left_edge + width), um(bottom_edge + height)))
-                shapes_by_size[key] = cell
-            for instance in staging.each_inst():
-                array = instance.cell_inst
-                array.cell_index = shapes_by_size[key].cell_index()
-                top.insert(array)
-            staging.clear_insts()
-            wanted -= placed * width * height
-            filled_area += placed * width * height
+    # refill around short windows
+    metal_by_tile = [existing + filled for existing, filled in zip(existing_by_tile, filled_by_tile)]
+    densities = [window_density(window, tile_list, metal_by_tile) for window in density_windows]
+    lowest = min(densities)
+    short = [window for window, density in zip(density_windows, densities) if density < window_target]
+    relaxed = [index for index, tile in enumerate(tile_list) if any((tile & window).area() > 0 for window in short)]
+    for index in relaxed:
+        tile = tile_list[index]
+        wanted = target * (tile & die).area() * dbu * dbu - existing_by_tile[index]
+        filled_by_tile[index], arrays_by_tile[index] = fill_tile(
+            name, number, distance, smallest, passes, tile, ["clock", "critical"], wanted, shapes_by_size)
+        metal_by_tile[index] = existing_by_tile[index] + filled_by_tile[index]
+    refilled = min(window_density(window, tile_list, metal_by_tile) for window in density_windows)
+    for arrays in arrays_by_tile:
+        for array in arrays:
+            top.insert(array)
 
-    final = existing_area + filled_area
+    existing_area = sum(existing_by_tile)
+    final = existing_area + sum(filled_by_tile)
     placed = sum(count(cell) for cell in shapes_by_size.values())
-    report(f"{name}: {placed} shapes in {len(shapes_by_size)} sizes, {100 * existing_area / die_area:.1f}% to {100 * final / die_area:.1f}%")
+    report(f"{name}: {placed} shapes in {len(shapes_by_size)} sizes, {100 * existing_area / die_area:.1f}% to {100 * final / die_area:.1f}%, "
+           f"lowest window {100 * lowest:.1f}%, {len(short)} windows under {100 * window_target:.0f}% refilled in {len(relaxed)} tiles to {100 * refilled:.1f}%")
 
 staging.delete()
 placeholder.delete()

@@ -153,9 +153,8 @@ metals = [
 # own layer. Keeping 2 um, and 1 um on the layers above and below, left Metal2
 # to Metal4 under the density rules in run release-1.0.1, so only the nets of
 # the few paths closest to their limit keep the fill off the layers above and
-# below as well. Run rebuild-1 kept 1 um from every path under 1 ns and still
-# left one Metal3 window over the matcher at 24.2%, so windows that would
-# fall under 26% are filled again without the data wires' keep-out.
+# below as well. A window whose estimate falls under 26% is filled again
+# without the data wires' keep-out.
 keepout_distances = {"clock": (1.0, 0.0), "critical": (1.0, 1.0), "data": (1.0, 0.0)}
 critical = {}
 if keepout_file:
@@ -201,10 +200,12 @@ def fill_tile(name, number, distance, smallest, passes, tile, kinds, wanted, sha
     for step, (pitch_x, pitch_y, width, height) in enumerate(passes):
         if wanted <= 0 or free.is_empty():
             break
-        left = pya.Region()
+        # polygons that a pass cannot fill at all go on to the next pass too
         footprint = pya.Box(0, 0, um(pitch_x), um(pitch_y))
-        staging.fill_region(free, placeholder.cell_index(), footprint, None, left, pya.Vector(), None, pya.Box())
-        free = left
+        left = pya.Region()
+        untouched = pya.Region()
+        staging.fill_region(free, placeholder.cell_index(), footprint, None, left, pya.Vector(), untouched, pya.Box())
+        free = left + untouched
         placed = sum(instance.size() for instance in staging.each_inst())
         if placed == 0:
             continue

@@ -180,3 +180,98 @@ density and 18 windows on Metal2 to Metal4. The fill's target per 200 um tile is
 window is short because the keep-out leaves too little free Metal3 there. Not yet tried: filling
 the tiles of a window that would fall short a second time with the data wires' keep-out left
 out, which keeps the keep-out everywhere else.
+
+Fill for release 1.2
+====================
+
+Two changes to the fill were judged on this build's final database before release 1.2's clone
+was started.
+
+Commit f7cffd5 adds a third class to the keep-out, ``critical``: the nets of paths under 0.5 ns
+of setup slack keep the fill 1 um away on their own layer and on the layers above and below.
+``fill_keepout.tcl`` on this build:
+
+.. code-block:: text
+
+   Fill keep-out: 3644 clock nets, 2933 nets on 607 paths under 1.00 ns of setup slack, 171 of them on 41 paths under 0.50 ns
+
+With that class and the fill otherwise as above, ``make fill-coupling`` passes. The fill adds
+89.8 pF (9.9%), and the crossbar's ``group_select`` loses 0.040 ns where it lost 0.133 ns:
+
+.. code-block:: text
+
+   mode   check   signoff    bound     fill     20_worst_bound      20_worst_fill
+   func   setup     0.179   -2.202    0.213    -2.091.. +0.241    -0.041.. +0.077
+   shift  setup     2.349    1.599    2.296    -0.750.. +0.302    -0.134.. +0.040
+   loc    setup     0.253   -2.202    0.213    -2.682.. -0.372    -0.191.. +0.046
+   bist   setup     0.179   -2.202    0.213    -2.091.. +0.241    -0.041.. +0.077
+   PASS: no mode loses half of its worst setup or hold slack to the drawn fill
+
+The same commit estimates every 800 um window of the kit's deck from the fill's 200 um tiles and
+fills the tiles of a window under 26% again without the data wires' keep-out. On this build that
+lifted the short Metal3 window only from 24.1% to 24.7% (estimates), although the keep-out was
+not what limited it. In a 200 um tile of that window, after the fill, 14.4% of the area was still
+free room that could hold a 1.46 um fill cell (the finest pass), measured with a klayout script
+on the filled GDS:
+
+.. code-block:: text
+
+   drawn 14.38% fill 12.13%
+   free after fill 34.99%
+    parts holding 1.46 square: 14.41%
+
+``Cell.fill_region`` returns the polygons that it cannot fill at all apart from the remaining
+parts of those that it fills, and ``gds_finish.py`` passed only the remaining parts to the next,
+finer pass. So every free polygon too small for the 5 um pass, most of the room between routed
+wires, was never filled. Commit 9f8d838 passes both on. Its fill on this build, no window needing
+the refill:
+
+.. code-block:: text
+
+   gds_finish: metal2: 291172 shapes in 21 sizes, 13.9% to 37.7%, lowest window 28.0%, 0 windows under 26% refilled in 0 tiles to 28.0% (573 s)
+   gds_finish: metal3: 197215 shapes in 23 sizes, 31.0% to 44.8%, lowest window 29.8%, 0 windows under 26% refilled in 0 tiles to 29.8% (730 s)
+   gds_finish: metal4: 199428 shapes in 26 sizes, 28.6% to 49.9%, lowest window 41.7%, 0 windows under 26% refilled in 0 tiles to 41.7% (850 s)
+   gds_finish: metal5: 191723 shapes in 27 sizes, 27.3% to 52.7%, lowest window 44.4%, 0 windows under 26% refilled in 0 tiles to 44.4% (946 s)
+
+.. list-table:: Estimated lowest 800 um window, before and after 9f8d838
+   :header-rows: 1
+
+   * - Layer
+     - f7cffd5
+     - 9f8d838
+   * - Metal2
+     - 26.3%
+     - 28.0%
+   * - Metal3
+     - 24.1% (24.7% after the refill)
+     - 29.8%
+   * - Metal4
+     - 38.9%
+     - 41.7%
+   * - Metal5
+     - 38.3%
+     - 44.4%
+
+With 9f8d838's fill on this build:
+
+- ``make fill-coupling`` passes. The fill adds 104.9 pF to 904.5 pF of wire (11.6%), and every
+  mode keeps more than half of its worst slack: ``loc`` setup +0.253 ns without the fill and
+  +0.173 ns with it, func and bist +0.179 and +0.173 ns, hold +0.114 and +0.107 ns at worst
+  (shift). Paths of the data class lose up to 0.32 ns (lanes[2] ``group_select``, +0.596 ns to
+  +0.279 ns), which the check's rule allows while the worst path keeps its margin.
+- ``make insertion-delay-fill`` passes: ``core_clk`` 3.336 ns and ``link_clk`` 3.338 ns at the
+  slow corner with the drawn fill.
+- The density deck of ``signoff run --only drc`` finds no marker. Its global densities:
+
+.. code-block:: text
+
+   Activ      Density % = 39.10%  [Min = 35.00%,  Max = 55.00%]
+   Metal1     Density % = 41.67%  [Min = 35.00%,  Max = 60.00%]
+   Metal2     Density % = 37.72%  [Min = 35.00%,  Max = 60.00%]
+   Metal3     Density % = 44.83%  [Min = 35.00%,  Max = 60.00%]
+   Metal4     Density % = 49.89%  [Min = 35.00%,  Max = 60.00%]
+   Metal5     Density % = 52.70%  [Min = 35.00%,  Max = 60.00%]
+   TopMetal1  Density % = 43.94%  [Min = 25.00%,  Max = 70.00%]
+   TopMetal2  Density % = 39.12%  [Min = 25.00%,  Max = 70.00%]
+
+The kit's other rules were still running on this GDS when this record was written.

@@ -28,8 +28,9 @@ after the collar's last access, on an `rst_n` too; the triangulator's stages are
 points still in the core leave after a LINK_RESET; every register outside a soft reset reads the
 flops that the reset clears through a mask; and the clock gates' test input comes from the core
 scan enable (the change that release 1.1 was to make as a metal-only ECO). The fill keeps 1 um
-from clock and setup-critical wires on their own layer, and `make final-checks` also times both
-clock trees on the extraction with the drawn fill.
+from clock and setup-critical wires on their own layer, and from the nets of paths under 0.5 ns
+on the layers above and below as well, and `make final-checks` also times both clock trees on the
+extraction with the drawn fill.
 
 - Release run (`runs/release-1.2.rst`): a clean clone of commit c988565 with an empty `build/`.
   It had reached its hold ECO when this commit was made and was stopped there, and it carries

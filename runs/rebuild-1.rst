@@ -274,4 +274,11 @@ With 9f8d838's fill on this build:
    TopMetal1  Density % = 43.94%  [Min = 25.00%,  Max = 70.00%]
    TopMetal2  Density % = 39.12%  [Min = 25.00%,  Max = 70.00%]
 
-The kit's other rules were still running on this GDS when this record was written.
+The whole drc check then passed on this GDS, the kit's extra rules included:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 8556 s
+           note: not counted: 870 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, Pad.fR_M3, Pad.fR_M4, Pad.fR_M5, Pad.fR_TM1, Pad.fR_TM2)
+
+At 4 threads the extra rules' front-end deck alone ran for about 2 h 15 min.

@@ -246,7 +246,7 @@ The flow's placement and global-route estimates are compared with sign-off on th
      - +0.112
      - 0 on every layer
      - 109,759 cells at global routing
-     - density: one Metal3 window at 24.24% (M3Fil.h); other rules not finished; LVS passes
+     - fill of c988565: one Metal3 window at 24.24% (M3Fil.h); fill of 9f8d838: ``--only drc`` passes, the kit's extra rules included; LVS passes
      - `rebuild-1`_
 
    * - release-1.2

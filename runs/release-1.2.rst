@@ -11,7 +11,7 @@ bench,size,placement,routing,power,corners,parasitics,slack,constrained,exceptio
 Clones
 ======
 
-Five clones were started before the one in progress. Each stopped for a fault that the next
+Six clones were started before the one below. Each stopped for a fault that the next
 commit mends:
 
 .. list-table::
@@ -48,15 +48,20 @@ commit mends:
        (ODB-0372). c988565 mends both (``runs/rebuild-1.rst``).
    * - c988565
      - 11:31
-     - in progress when this record was written
-     - 
+     - stopped in its hold ECO
+     - It carried the fill that left one Metal3 window at 24.24% on rebuild-1, and its
+       ``fill_coupling.py`` took a relative sign-off folder. 9f8d838 passes every polygon that a
+       fill pass cannot fill on to the next pass and adds the critical class of the keep-out
+       (``runs/rebuild-1.rst``).
+   * - 9f8d838
+     - 14:23
+     - layout done, sign-off in progress
 
-State of the run on c988565
-===========================
+Layout of 9f8d838
+=================
 
-At the time of this commit the run had finished detailed routing (``5_2_route.odb`` at 13:25) and
-was in the hold ECO. Its layout, checksums, sign-off and ``make final-checks`` are not recorded
-yet.
+The clone was started at 14:23, and ``6_final.odb`` was written at 18:09. Synthesis, placement
+and global routing repeat c988565's figures exactly:
 
 .. code-block:: text
 
@@ -64,12 +69,118 @@ yet.
    Total          3831934        779883           20.35%             0 /  0 /  0
    [INFO GRT-0018] Total wirelength: 7592270 um
    worst slack max -0.09   worst slack min 0.14
+   ECO: 62 cells new or resized on the routed wires, 121 nets routed again
+   After the ECO:
+   worst slack max -0.16
+   worst slack min 0.08
 
-The global route has no overflow on any layer, and its flow figures (setup -0.09 ns on the flow
-constraints, hold +0.14 ns) are better than rebuild-1's at the same stage (-0.18 and +0.13).
+The ECO's last round ran without a refusal. Its figures are on the flow constraints, which time
+the shift paths at the at-speed period. ``runs/release-1.2.png`` is the routed layout (``make
+layout-image`` in the clone). The sealed GDS:
 
-``scripts/fill_coupling.py`` at c988565 gives its timing sessions the sign-off folder as given,
-and the sessions run in folders of their own, so ``make fill-coupling`` with the default relative
-``SIGNOFF_OUT`` fails (seen on rebuild-1: ``grep: build/signoff/dev_timing/parasitics/
-slow_1p08V_125C.spef: No such file or directory``). A later commit makes every path absolute.
-In this clone ``make -k final-checks`` must therefore be given an absolute ``SIGNOFF_OUT``.
+.. code-block:: text
+
+   2df70136d623beeeef17996fba1302653ac0528fae71e25e8ec596df171c1ba1  6_final_sealed.gds
+
+Recorded figures
+================
+
+``signoff run signoff/stereo_chip.toml --only
+bench,size,placement,routing,power,corners,parasitics,slack,constrained,exceptions --record -j 8``
+in the clone passed every check that it ran (``SIGNOFF PARTIAL``, 10 passed) and wrote
+``runs/signoff.csv``, which this commit carries. Worst slack in ns from its slack check:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Mode
+     - slow, setup / hold
+     - typical, setup / hold
+     - fast, setup / hold
+   * - func, bist
+     - +0.301 / +0.096
+     - +1.892 / +0.116
+     - +2.664 / +0.100
+   * - shift
+     - +2.940 / +0.096
+     - +3.352 / +0.116
+     - +3.617 / +0.084
+   * - loc
+     - +0.325 / +0.096
+     - +3.194 / +0.116
+     - +3.617 / +0.105
+
+The worst setup path is ``host_ready`` to ``host_last`` (+0.301 ns, +0.179 ns on rebuild-1),
+and ``loc``'s is the crossbar's ``group_select`` to ``fine_hits`` (+0.325 ns). The worst hold
+path is shift's, from a predictor register to a plane shadow register at the fast corner
+(+0.084 ns), and the slow corner's is a grid write register into its macro's ``A_DIN``.
+Power at the workload's activity is 120.8 mW.
+
+Release checks
+==============
+
+``make -k final-checks`` and ``signoff run signoff/stereo_chip.toml --release -j 6`` were
+started in the clone at 18:27.
+
+``make -k final-checks`` stopped at its IR step, because the recorded run above leaves out the
+ir check whose figures it reads:
+
+.. code-block:: text
+
+   FAIL: /var/cache/rel7/main/build/signoff/record/report.json: the run has no ir check
+
+Its steps up to that one passed (floorplan and scan checks, insertion delay, the reset
+X-check, scan shift and the launch-off-capture pattern). The steps after it were then run one by
+one in the clone:
+
+.. code-block:: text
+
+   core_clk  slow  register   11700   2.476   2.710   3.010
+   link_clk  slow  register     653   0.842   2.073   3.250
+   PASS: insertion delay of core_clk and link_clk within 3.5 ns at slow and fast
+   scan_shift: PASS, 1744 shift cycles, 125 s
+   loc_pattern: PASS, 3 patterns, 36175 flops compared, 854 masked, 883 s
+   loc_gate_pattern: PASS, 3 patterns, 2734 gated registers held with the enable low and 30 loaded with it high, 822 s
+   PASS: every supply wire and via of VDD and VSS within 70% of the DC limit
+   PASS: no mode loses half of its worst setup or hold slack to the drawn fill
+   PASS: insertion delay of core_clk and link_clk within 3.5 ns at slow
+
+The fill adds 105.2 pF to 905.5 pF of wire (11.6%). With it, worst setup is +0.222 ns in func,
+loc and bist (+0.301 and +0.325 ns without), shift +2.208 ns, and worst hold +0.080 ns. The
+current density ran on ``signoff run --only ir``'s folder. ``scripts/ir_per_rail.py`` was not
+run: that folder has no power figure, and the release run's, which has both, had not finished.
+So ``make final-checks`` has not passed as one command on this build.
+
+The release run, at 19:21, when this record was written, had finished every check but LVS:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1808 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  ir           2 of 2 items passed, 1697 s
+   FAIL  gatesim      0 of 24 items passed, 1284 s
+           fail synth/test=workload: fails from seed1, seed2, ones: %Error: RM_IHPSG13_1P_256x32_c2_bm_bist.sv:120: Assertion failed in stereo_chip_tb.dut.u_u_core.u_ring_left_odd.u_macro.unnamedblk4: stereo_chip_tb.dut.u_u_core.u_ring_left_odd.u_macro: access within one cycle of an A_BIST_EN change (1 to 0; ...
+   FAIL  clocks       28 of 32 items passed, 1443 s
+           fail slew/func/typ_1p20V_25C: 163.8 ps (at most 150), u_core/u_jtag_tap/dr_shift[72]$_DFFE_PN0P_/CLK; 1 of 12496 pins over
+   FAIL  rtl          5 of 6 items passed, 2199 s
+           fail registers: 1130 of 12628 registers' next states differ from the RTL: u_core.u_triangulator.depth[0], ... and 1125 more
+           note: 12 registers of the RTL have no partner: u_core.u_triangulator.stage_divisor[0], u_core.u_triangulator.stage_divisor[112], ...
+
+Every other check passed (slack, corners, electrical, crossings, equiv, structure, mutants,
+coverage, power, routing and the rest). Three checks fail, none of them a layout fault, and none
+was seen before, since no earlier run of release 1.2's RTL ran gatesim, the typical corner's
+clock checks or rtl:
+
+- gatesim: every run of the synthesized netlist stops on the macro model's check of
+  ``A_BIST_EN``, in a ring macro, with every initial state (seed1, seed2, ones). ``A_BIST_EN``
+  has had no reset since f92e61b, so in the netlist it starts in any state and falls at the
+  first edge after ``rst_n``, and the model sees an access in the cycle next to that change. The
+  RTL runs of the bench start it at 0. Not diagnosed further in this run.
+- clocks: one TAP register's clock pin has 163.8 ps of slew at the typical corner, against
+  150 ps, in every mode.
+- rtl: the register mapping finds no partner for 12 of the triangulator's ``stage_divisor``
+  registers, which synthesis has merged, and then 1,130 registers whose next states it cannot
+  match. ``equiv`` passes.
+
+The landing stops the release run in its LVS check, so its verdict is not recorded.

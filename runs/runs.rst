@@ -250,13 +250,13 @@ The flow's placement and global-route estimates are compared with sign-off on th
      - `rebuild-1`_
 
    * - release-1.2
-     - five clean clones stopped or failed before detailed routing or the fill; the clone of c988565 was routing at this commit
-     - not reached
-     - not reached
-     - not reached
-     - 0 on every layer (c988565, global routing)
-     - not reached
-     - not run
+     - clean ``make layout`` of 9f8d838 (six earlier clones stopped or failed); recorded figures renewed; ``--release`` fails gatesim, clocks and rtl, LVS unfinished
+     - +0.301 (func, ``host_ready``), sign-off; +0.222 with the fill
+     - 0
+     - +0.084
+     - 0 on every layer
+     - 110,276 cells, 51.98%
+     - drc passes (release, extra rules left out)
      - `release-1.2`_
 
 .. _place-1: place-1.rst

@@ -32,20 +32,24 @@ from clock and setup-critical wires on their own layer, and from the nets of pat
 on the layers above and below as well, and `make final-checks` also times both clock trees on the
 extraction with the drawn fill.
 
-- Release run (`runs/release-1.2.rst`): a clean clone of commit c988565 with an empty `build/`.
-  It had reached its hold ECO when this commit was made and was stopped there, and it carries
-  the fill of the development build below. Four earlier release clones were stopped or failed,
-  each for a fault that the next commit mends (the record lists them).
+- Release run (`runs/release-1.2.rst`): a clean clone of commit 9f8d838 with an empty `build/`,
+  laid out from synthesis to the sealed GDS. The recorded sign-off checks (bench, size,
+  placement, routing, power, corners, parasitics, slack, constrained, exceptions) pass on it:
+  worst setup +0.301 ns (func and bist, `host_ready` to `host_last`), `loc` +0.325 ns, shift
+  +2.940 ns, worst hold +0.084 ns (shift, fast corner). The drawn fill passes the kit's deck
+  (release run's drc, extra rules left out as at any release of this size), `make
+  fill-coupling` (worst setup +0.222 ns with the fill) and `make insertion-delay-fill`. Its
+  `--release` run fails three checks: gatesim (the macro model sees an access next to an
+  `A_BIST_EN` change after reset, in every run of the synthesized netlist, because `A_BIST_EN`
+  has no reset), clocks (one TAP clock pin at 163.8 ps of slew against 150 ps, typical corner)
+  and rtl (12 merged triangulator registers leave 1,130 registers unmatched; `equiv` passes).
+  Its LVS had not finished, and `make final-checks` has not passed as one command on it (the
+  steps were run one by one; the IR step lacked a folder with both its inputs).
 - Development build (`runs/rebuild-1.rst`): the same RTL but for the BIST collar's last change,
-  built in the working checkout. Sign-off's timing checks pass on it (worst setup +0.179 ns at
-  `host_ready`, worst hold +0.112 ns). The insertion delay is 3.242 ns (`core_clk`) and
-  3.135 ns (`link_clk`) without fill and 3.322 and 3.355 ns with the drawn fill extracted, so
-  `make insertion-delay-fill` passes. Two misses remain on it, and the release run can be
-  expected to show them too: the kit's density deck finds one 800 um window of Metal3 at 24.24%
-  against 25% (M3Fil.h; every global density passes, Metal2 at 36.98%), and `make
-  fill-coupling` fails because the fill takes `loc`'s worst setup slack from +0.253 to
-  +0.120 ns, more than half of it. LVS passes on it; the DRC deck's other rules did not
-  finish.
+  built in the working checkout, on which the fill of 9f8d838 was judged. With that fill the
+  kit's deck passes in sign-off's drc check, the extra rules included, `make fill-coupling`
+  passes (`loc` +0.253 ns without the fill, +0.173 ns with it) and `make insertion-delay-fill`
+  gives 3.336 ns (`core_clk`) and 3.338 ns (`link_clk`). LVS passes on it.
 
 Releases 1.0.1 and 1.1 were never released. Commit d8ddfca's fill breaks the kit's density rules
 (`runs/release-1.0.1.rst`), and release 1.2 carries 1.1's change in its base layers.

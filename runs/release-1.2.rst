@@ -146,7 +146,7 @@ one in the clone:
    PASS: no mode loses half of its worst setup or hold slack to the drawn fill
    PASS: insertion delay of core_clk and link_clk within 3.5 ns at slow
 
-The fill adds 105.2 pF to 905.5 pF of wire (11.6%). With it, worst setup is +0.222 ns in func,
+With the fill, the latest clock arrivals at the slow corner are 3.087 ns (``core_clk``) and 3.464 ns (``link_clk``), the second 36 ps inside the limit. The fill adds 105.2 pF to 905.5 pF of wire (11.6%). With it, worst setup is +0.222 ns in func,
 loc and bist (+0.301 and +0.325 ns without), shift +2.208 ns, and worst hold +0.080 ns. The
 current density ran on ``signoff run --only ir``'s folder. ``scripts/ir_per_rail.py`` was not
 run: that folder has no power figure, and the release run's, which has both, had not finished.

@@ -152,7 +152,7 @@ current density ran on ``signoff run --only ir``'s folder. ``scripts/ir_per_rail
 run: that folder has no power figure, and the release run's, which has both, had not finished.
 So ``make final-checks`` has not passed as one command on this build.
 
-The release run, at 19:21, when this record was written, had finished every check but LVS:
+The release run, at 19:21, had finished every check but LVS:
 
 .. code-block:: text
 
@@ -183,4 +183,8 @@ clock checks or rtl:
   registers, which synthesis has merged, and then 1,130 registers whose next states it cannot
   match. ``equiv`` passes.
 
-The landing stops the release run in its LVS check, so its verdict is not recorded.
+The release run then finished with LVS passing:
+
+.. code-block:: text
+
+   SIGNOFF FAIL stereo_chip (not signed off): 27 passed; failed: gatesim, rtl, clocks; not applicable: frozen, rebuilt, levels, faults

@@ -250,7 +250,7 @@ The flow's placement and global-route estimates are compared with sign-off on th
      - `rebuild-1`_
 
    * - release-1.2
-     - clean ``make layout`` of 9f8d838 (six earlier clones stopped or failed); recorded figures renewed; ``--release`` fails gatesim, clocks and rtl, LVS unfinished
+     - clean ``make layout`` of 9f8d838 (six earlier clones stopped or failed); recorded figures renewed; ``--release`` fails gatesim, clocks and rtl (27 passed, LVS among them)
      - +0.301 (func, ``host_ready``), sign-off; +0.222 with the fill
      - 0
      - +0.084

@@ -43,7 +43,7 @@ extraction with the drawn fill.
   `A_BIST_EN` change after reset, in every run of the synthesized netlist, because `A_BIST_EN`
   has no reset), clocks (one TAP clock pin at 163.8 ps of slew against 150 ps, typical corner)
   and rtl (12 merged triangulator registers leave 1,130 registers unmatched; `equiv` passes).
-  Its LVS had not finished, and `make final-checks` has not passed as one command on it (the
+  LVS passes. `make final-checks` has not passed as one command on it (the
   steps were run one by one; the IR step lacked a folder with both its inputs).
 - Development build (`runs/rebuild-1.rst`): the same RTL but for the BIST collar's last change,
   built in the working checkout, on which the fill of 9f8d838 was judged. With that fill the

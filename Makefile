@@ -25,6 +25,7 @@ BENCH_BEYOND_SIGNOFF = grid_access bist_reset link_reset_points
 bench-beyond-signoff:
 	BENCH_BUILD=$(PWD)/build/bench_beyond_signoff bash tb/run.sh $(BENCH_BEYOND_SIGNOFF)
 	bash tests/cases/collar_clear_skew.sh
+	bash tests/cases/powerup_ones.sh
 
 early: place
 	signoff run $(CONFIG) --early $(PLACED_ODB) -j 8 --out build/signoff/early

@@ -289,7 +289,8 @@ reads with RUN at 1; ``rst_n`` at each phase of a BIST run with ``core_clk`` run
 at power-up and in test mode; the one-cycle core reset at the end of a BIST run, the masks in
 test mode, a commit and the counters' events in the cycle a soft reset is written; and the new
 paths to the clock gates' enables. Most were simulated on the bench with probes, the rest read.
-The hardware held in all but the first case below.
+The hardware held in all but the first case below. The power-up case was missed there and failed
+later in the gate-level simulation of the release layout (third row).
 
 .. list-table::
    :header-rows: 1
@@ -316,6 +317,13 @@ The hardware held in all but the first case below.
      - low
      - The interface specification, section Shared resources, gives the outcome.
      - read only
+   * - Power-up with the collar's ``A_BIST_EN`` and the wrapper's ``A_MEN`` both high, neither of
+       which had a reset. The macro sees an access on the first edge, and ``A_BIST_EN`` falls
+       after it.
+     - medium
+     - The wrapper's ``A_MEN`` register is cleared by ``rst_n``.
+     - ``tests/cases/powerup_ones.sh`` (``test=bist_reset`` from every register at 1); the
+       sign-off's gate-level simulation
 
 Results on the layout
 =====================

@@ -597,8 +597,9 @@ its macro, registers the shared command, compares the read data three cycles lat
 expected background, and keeps a fail flag and the first failing address. The collar holds the macro
 idle for one cycle before and after every change of ``A_BIST_EN``, as the datasheet requires.
 ``A_BIST_EN`` has no reset and follows the controller one edge late, so at an ``rst_n`` during a
-run the macro idles for an edge before it changes. The
-two data backgrounds come from two collar registers. Start, busy, done and the results cross to
+run the macro idles for an edge before it changes. At power-up ``A_BIST_EN`` can start high, and
+the reset then holds the wrapper's ``A_MEN`` and the collar's ``A_BIST_MEN`` low on the edges
+around its fall. The two data backgrounds come from two collar registers. Start, busy, done and the results cross to
 ``jtag_tck`` by a synchronized request and acknowledge, and the results are stable from done until
 the next start. A start is taken only while the pipeline is stopped with ``link_hold`` high. After a
 run the grids and rings are invalid and the pipeline state is cleared. The instructions, registers

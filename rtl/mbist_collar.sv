@@ -35,7 +35,9 @@ module mbist_collar (
   // is idle on the edges either side of each A_BIST_EN change. A_BIST_EN has
   // no reset of its own: a reset clears the command and bist_active, and
   // A_BIST_EN falls on a later edge. It also waits for this collar's own
-  // command to clear, since the reset may reach the collar after the controller
+  // command to clear, since the reset may reach the collar after the controller.
+  // At power-up it may start high, and the reset then holds this command and
+  // the wrapper's MEN low on the edges around its fall
   always_ff @(posedge clk) begin
     bist_enable <= bist_active || bist_men;
   end

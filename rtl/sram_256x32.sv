@@ -1,5 +1,6 @@
 module sram_256x32 (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        req,
   input  logic        write,
   input  logic [7:0]  addr,
@@ -21,10 +22,17 @@ module sram_256x32 (
   logic [31:0] macro_dout;
 
   // input registers at the macro
-  // these hold no reset, since a wrong MEN for one cycle after power-up touches
-  // memory whose contents are undefined anyway
+  // MEN is cleared by the reset, so the macro is idle on the edges around the
+  // fall of an A_BIST_EN that powered up high. The other inputs need no reset
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      men_q <= 1'b0;
+    end else begin
+      men_q <= req;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    men_q <= req;
     wen_q <= write;
     addr_q <= addr;
     wdata_q <= wdata;

@@ -710,6 +710,7 @@ module stereo_core #(
   // macros
   sram_256x32 u_grid_left_0 (
     .clk         (core_clk),
+    .rst_n       (core_rst_n),
     .req         (memory_req[0]),
     .write       (memory_write[0]),
     .addr        (memory_addr[0]),
@@ -725,6 +726,7 @@ module stereo_core #(
 
   sram_256x32 u_grid_left_1 (
     .clk         (core_clk),
+    .rst_n       (core_rst_n),
     .req         (memory_req[1]),
     .write       (memory_write[1]),
     .addr        (memory_addr[1]),
@@ -740,6 +742,7 @@ module stereo_core #(
 
   sram_256x32 u_grid_left_2 (
     .clk         (core_clk),
+    .rst_n       (core_rst_n),
     .req         (memory_req[2]),
     .write       (memory_write[2]),
     .addr        (memory_addr[2]),
@@ -755,6 +758,7 @@ module stereo_core #(
 
   sram_256x32 u_grid_left_3 (
     .clk         (core_clk),
+    .rst_n       (core_rst_n),
     .req         (memory_req[3]),
     .write       (memory_write[3]),
     .addr        (memory_addr[3]),
@@ -770,6 +774,7 @@ module stereo_core #(
 
   sram_256x32 u_grid_right_0 (
     .clk         (core_clk),
+    .rst_n       (core_rst_n),
     .req         (memory_req[4]),
     .write       (memory_write[4]),
     .addr        (memory_addr[4]),
@@ -785,6 +790,7 @@ module stereo_core #(
 
   sram_256x32 u_grid_right_1 (
     .clk         (core_clk),
+    .rst_n       (core_rst_n),
     .req         (memory_req[5]),
     .write       (memory_write[5]),
     .addr        (memory_addr[5]),
@@ -800,6 +806,7 @@ module stereo_core #(
 
   sram_256x32 u_grid_right_2 (
     .clk         (core_clk),
+    .rst_n       (core_rst_n),
     .req         (memory_req[6]),
     .write       (memory_write[6]),
     .addr        (memory_addr[6]),
@@ -815,6 +822,7 @@ module stereo_core #(
 
   sram_256x32 u_grid_right_3 (
     .clk         (core_clk),
+    .rst_n       (core_rst_n),
     .req         (memory_req[7]),
     .write       (memory_write[7]),
     .addr        (memory_addr[7]),
@@ -830,6 +838,7 @@ module stereo_core #(
 
   sram_256x32 u_ring_left_even (
     .clk         (core_clk),
+    .rst_n       (core_rst_n),
     .req         (memory_req[8]),
     .write       (memory_write[8]),
     .addr        (memory_addr[8]),
@@ -845,6 +854,7 @@ module stereo_core #(
 
   sram_256x32 u_ring_left_odd (
     .clk         (core_clk),
+    .rst_n       (core_rst_n),
     .req         (memory_req[9]),
     .write       (memory_write[9]),
     .addr        (memory_addr[9]),
@@ -860,6 +870,7 @@ module stereo_core #(
 
   sram_256x32 u_ring_right_even (
     .clk         (core_clk),
+    .rst_n       (core_rst_n),
     .req         (memory_req[10]),
     .write       (memory_write[10]),
     .addr        (memory_addr[10]),
@@ -875,6 +886,7 @@ module stereo_core #(
 
   sram_256x32 u_ring_right_odd (
     .clk         (core_clk),
+    .rst_n       (core_rst_n),
     .req         (memory_req[11]),
     .write       (memory_write[11]),
     .addr        (memory_addr[11]),

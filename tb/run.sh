@@ -1,8 +1,8 @@
 #!/usr/bin/env bash
 # Builds the stereo_chip testbench with Verilator and runs every test, one line per run.
 # Usage: tb/run.sh [test ...]   (from any directory; output under build/bench/)
-# BENCH_BUILD, BENCH_RTL_DIR, BENCH_EXTRA_SOURCES and BENCH_PLUSARGS give another build folder, another
-# RTL folder, more sources and plusargs for every run.
+# BENCH_BUILD, BENCH_RTL_DIR, BENCH_EXTRA_SOURCES, BENCH_VERILATOR_ARGS and BENCH_PLUSARGS give another
+# build folder, another RTL folder, more sources, more Verilator options and plusargs for every run.
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -32,9 +32,10 @@ sources=(
 )
 read -r -a extra_sources <<< "${BENCH_EXTRA_SOURCES:-}"
 sources+=("${extra_sources[@]}")
+read -r -a verilator_args <<< "${BENCH_VERILATOR_ARGS:-}"
 
 start=$(date +%s.%N)
-if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Werror-IMPLICIT --timescale 1ns/1ps -I"$root/tb" \
+if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Werror-IMPLICIT --timescale 1ns/1ps -I"$root/tb" "${verilator_args[@]}" \
       --top-module stereo_chip_tb --Mdir "$build/obj" -o stereo_chip_tb "${sources[@]}" \
       > "$build/logs/build.log" 2>&1; then
   grep -E '%Error' "$build/logs/build.log" | head -20

@@ -39,11 +39,17 @@ module triangulator (
   assign disparity = $signed({1'b0, match_v_left}) - $signed({1'b0, match_v_right});
   assign disparity_saturates = (disparity <= 17'sd0) || ({8'd0, kz[23:16]} >= disparity[15:0]);
 
+  // 3d ends in the same bit as d, so its stages keep only the upper bits
+  logic [17:0] divisor_triple;
+
+  assign divisor_triple = {1'b0, match_v_left, 1'b0} + {2'b00, match_v_left}
+                          - {1'b0, match_v_right, 1'b0} - {2'b00, match_v_right};
+
   // packed, since each stage is written on a clock of its own
   logic [DIVIDE_STAGES:0]        stage_valid;
   logic [DIVIDE_STAGES:0]        stage_saturate;
   logic [DIVIDE_STAGES:0][15:0]  stage_divisor;
-  logic [DIVIDE_STAGES:0][17:0]  stage_divisor_triple;
+  logic [DIVIDE_STAGES:0][17:1]  stage_divisor_triple;
   logic [DIVIDE_STAGES:1][15:0]  stage_remainder;
   logic [DIVIDE_STAGES:1][15:0]  stage_quotient;
   logic [DIVIDE_STAGES:0][16:0]  stage_x_offset;
@@ -79,7 +85,7 @@ module triangulator (
     clock_gate gate (
       .clk         (clk),
       .enable      (slot_load[slot]),
-      .test_enable (scan_enable || !rst_n),
+      .test_enable (scan_enable),
       .gated_clk   (slot_clk[slot])
     );
   end
@@ -95,8 +101,7 @@ module triangulator (
   always_ff @(posedge slot_clk[0]) begin
     stage_saturate[0] <= disparity_saturates;
     stage_divisor[0] <= disparity[15:0];
-    stage_divisor_triple[0] <= {1'b0, match_v_left, 1'b0} + {2'b00, match_v_left}
-                               - {1'b0, match_v_right, 1'b0} - {2'b00, match_v_right};
+    stage_divisor_triple[0] <= divisor_triple[17:1];
     stage_x_offset[0] <= $signed({1'b0, match_u_left}) - $signed({1'b0, cx});
     stage_y_offset[0] <= $signed({1'b0, match_v_left}) - $signed({1'b0, cy});
     stage_bin[0] <= match_bin;
@@ -131,7 +136,7 @@ module triangulator (
       trial = {1'b0, previous_remainder, kz[HIGH_BIT], kz[HIGH_BIT - 1]};
       less_one = trial - {3'b000, stage_divisor[stage]};
       less_two = trial - {2'b00, stage_divisor[stage], 1'b0};
-      less_three = trial - {1'b0, stage_divisor_triple[stage]};
+      less_three = trial - {1'b0, stage_divisor_triple[stage], stage_divisor[stage][0]};
 
       if (!less_three[18]) begin
         digit = 2'd3;
@@ -176,10 +181,11 @@ module triangulator (
 
   logic [15:0]        product_depth;
   logic [10:0]        product_bin;
-  logic signed [25:0] product_x_low;
-  logic signed [25:0] product_x_high;
-  logic signed [25:0] product_y_low;
-  logic signed [25:0] product_y_high;
+  // a 17-bit offset times a byte fits 25 bits signed
+  logic signed [24:0] product_x_low;
+  logic signed [24:0] product_x_high;
+  logic signed [24:0] product_y_low;
+  logic signed [24:0] product_y_high;
 
   always_ff @(posedge slot_clk[SLOTS-3] or negedge rst_n) begin
     if (!rst_n) begin

@@ -54,7 +54,7 @@ reason = "The specification's 5 pF board load lies above the output pads' own Li
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0, "sg13g2_slgcp_1/SCE" = 0, "core_clk_scan_enable_or/A" = 0, "core_clk_scan_enable_or/B" = 0, "link_clk_scan_enable_or/A" = 0, "link_clk_scan_enable_or/B" = 0 }
 stage = "layout"
-reason = "scan flops, chain stitching, lockup latches and the scan-enable gates are added after synthesis; test_mode low selects the functional pads and the clock gates' own enables, and scan enable (the pad ORed with its retiming register) is low in function. The clock gates' test pins are held low too: in function their input is the reset term, which acts only while the asynchronous resets hold the gated registers or, in the triangulator, the valid bits that qualify them, and the comparison would otherwise take the core retiming register, which feeds that input in the RTL, in any state. make final-checks tests the test input by the launch-off-capture gate simulation"
+reason = "scan flops, chain stitching, lockup latches and the scan-enable gates are added after synthesis; test_mode low selects the functional pads and the clock gates' own enables, and scan enable (the pad ORed with its retiming register) is low in function. The clock gates' test pins are held low too: in function their input is the reset term, which acts only while the asynchronous resets hold the gated registers, and the comparison would otherwise take the core retiming register, which feeds that input in the RTL, in any state. make final-checks tests the test input by the launch-off-capture gate simulation"
 
 # lockup latches
 [[allow]]

@@ -202,6 +202,83 @@ foreach net [$block getNets] {
 }
 puts "Trunk registers: $trunk_leaves given a leaf buffer"
 
+# registers far from their leaf
+# The tree builder can hang a register on a leaf a millimetre away (release
+# clone of 9f8d838: a TAP register 1 mm from its leaf at 164 ps of clock slew
+# at the typical corner). Each such register moves to the nearest leaf of the
+# same tree that has room, since every leaf of a tree sits at the same depth.
+set leaf_room $::env(CTS_CLUSTER_SIZE)
+set leaves {}
+foreach net [$block getNets] {
+  if { [$net getSigType] != "CLOCK" || [$net isSpecial] || [$net isDoNotTouch] } {
+    continue
+  }
+  if { ![regexp {_leaf_(?:[0-9]+_)?(.+)$} [$net getName] -> tree] } {
+    continue
+  }
+  set driver ""
+  set sinks 0
+  set others 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if { [$iterm isOutputSignal] } {
+      set driver [$iterm getInst]
+    } elseif { [[$iterm getMTerm] getName] == "CLK" && [$master findMTerm Q] != "NULL" } {
+      incr sinks
+    } else {
+      incr others
+    }
+  }
+  if { $driver == "" || $others > 0 || ![string match sg13g2_buf_* [[$driver getMaster] getName]] } {
+    continue
+  }
+  lassign [inst_center $driver] x y
+  dict set leaves [$net getName] [list $tree $x $y $sinks]
+}
+
+set far_registers {}
+foreach name [lsort [dict keys $leaves]] {
+  lassign [dict get $leaves $name] tree driver_x driver_y
+  foreach iterm [[$block findNet $name] getITerms] {
+    if { [$iterm isOutputSignal] } {
+      continue
+    }
+    lassign [inst_center [$iterm getInst]] x y
+    set reach [expr { abs($x - $driver_x) + abs($y - $driver_y) }]
+    if { $reach > $trunk_reach } {
+      lappend far_registers [list $iterm $name $tree $x $y $reach]
+    }
+  }
+}
+
+set moved_registers 0
+foreach far $far_registers {
+  lassign $far iterm name tree x y reach
+  set nearest ""
+  foreach other [lsort [dict keys $leaves]] {
+    lassign [dict get $leaves $other] other_tree other_x other_y other_sinks
+    if { $other_tree != $tree || $other_sinks >= $leaf_room } {
+      continue
+    }
+    set distance [expr { abs($x - $other_x) + abs($y - $other_y) }]
+    if { $distance < $reach } {
+      set nearest $other
+      set reach $distance
+    }
+  }
+  if { $nearest == "" } {
+    puts "Register [[$iterm getInst] getName] stays [ord::dbu_to_microns $reach] um from its leaf"
+    continue
+  }
+  $iterm disconnect
+  $iterm connect [$block findNet $nearest]
+  dict set leaves $nearest [lreplace [dict get $leaves $nearest] 3 3 [expr { [lindex [dict get $leaves $nearest] 3] + 1 }]]
+  dict set leaves $name [lreplace [dict get $leaves $name] 3 3 [expr { [lindex [dict get $leaves $name] 3] - 1 }]]
+  puts "Register [[$iterm getInst] getName] moved to leaf $nearest, [ord::dbu_to_microns $reach] um away"
+  incr moved_registers
+}
+puts "Far registers: $moved_registers moved to a nearer leaf"
+
 # forwarded host clock
 # The host pad takes link_clk straight from the link pad through a run of
 # large buffers at a long pitch across the north of the stacks, so that the

@@ -3,23 +3,23 @@ import sys
 
 # mutant name: source, module, then (line, text on that line, replacement or None to drop the line)
 MUTANTS = {
-    "left_sorter_8": ("rtl/left_sorter.sv", "left_sorter", [
+    "left_sorter_9": ("rtl/left_sorter.sv", "left_sorter", [
         (34, "load_valid <= '0;", "load_valid <= 16'h0800;"),
     ]),
-    "left_sorter_8_bad": ("rtl/left_sorter.sv", "left_sorter", [
+    "left_sorter_9_bad": ("rtl/left_sorter.sv", "left_sorter", [
         (34, "load_valid <= '0;", "load_valid <= 16'h0001;"),
     ]),
     "window_loader_95": ("rtl/window_loader.sv", "window_loader", [
         (106, "if (can_load) begin", "upper_this <= next_window[4:1];\n                    if (can_load) begin"),
         (114, "upper_this <= next_window[4:1];", None),
     ]),
-    "window_loader_101": ("rtl/window_loader.sv", "window_loader", [
+    "window_loader_100": ("rtl/window_loader.sv", "window_loader", [
         (86, "assign loaded = !left_active", "assign loaded = !1'b0"),
     ]),
-    "calibration_registers_103": ("rtl/calibration_registers.sv", "calibration_registers", [
-        (632, "read_selected <= 1'b0;", None),
-        (635, "read_selected <= read_decoded;", None),
-        (637, "end", "end\n\n  always_ff @(posedge clk) begin\n    read_selected <= read_decoded;\n  end"),
+    "calibration_registers_102": ("rtl/calibration_registers.sv", "calibration_registers", [
+        (630, "read_selected <= 1'b0;", None),
+        (633, "read_selected <= read_decoded;", None),
+        (635, "end", "end\n\n  always_ff @(posedge clk) begin\n    read_selected <= read_decoded;\n  end"),
     ]),
 }
 

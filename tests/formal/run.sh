@@ -9,17 +9,17 @@ python3 tests/formal/mutate.py "$out/mutants" || exit 1
 
 # mutant, sby file, task, expected status, longest first
 runs=(
-  "8   queue_reads    -     PASS"
+  "9   queue_reads    -     PASS"
   "95  loader_miter   proof PASS"
-  "101 loaded_guard   proof PASS"
-  "8   sorter_slots   proof PASS"
+  "100 loaded_guard   proof PASS"
+  "9   sorter_slots   proof PASS"
   "95  loader_miter   bad   FAIL"
-  "101 loaded_guard   bad   FAIL"
-  "8   sorter_slots   bad   FAIL"
-  "101 writer_bound   left  PASS"
-  "101 writer_bound   right PASS"
-  "103 selected_reset proof PASS"
-  "103 selected_reset bad   FAIL"
+  "100 loaded_guard   bad   FAIL"
+  "9   sorter_slots   bad   FAIL"
+  "100 writer_bound   left  PASS"
+  "100 writer_bound   right PASS"
+  "102 selected_reset proof PASS"
+  "102 selected_reset bad   FAIL"
 )
 
 run_one() {

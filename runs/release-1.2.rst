@@ -11,7 +11,7 @@ bench,size,placement,routing,power,corners,parasitics,slack,constrained,exceptio
 Clones
 ======
 
-Six clones were started before the one below. Each stopped for a fault that the next
+Seven clones were started before the last one. Each stopped for a fault that the next
 commit mends:
 
 .. list-table::
@@ -55,7 +55,14 @@ commit mends:
        (``runs/rebuild-1.rst``).
    * - 9f8d838
      - 14:23
-     - layout done, sign-off in progress
+     - release run SIGNOFF FAIL (gatesim, rtl, clocks)
+     - The gate-level runs stopped on ``A_BIST_EN`` at power-up, synthesis merged triangulator
+       registers, and one TAP register hung on a far clock leaf (below). 56ed64b, 27dae61 and
+       983f866 mend the three.
+   * - 4d0f0d9
+     - 20:44
+     - see Layout of 4d0f0d9
+     -
 
 Layout of 9f8d838
 =================
@@ -75,8 +82,7 @@ and global routing repeat c988565's figures exactly:
    worst slack min 0.08
 
 The ECO's last round ran without a refusal. Its figures are on the flow constraints, which time
-the shift paths at the at-speed period. ``runs/release-1.2.png`` is the routed layout (``make
-layout-image`` in the clone). The sealed GDS:
+the shift paths at the at-speed period. The sealed GDS:
 
 .. code-block:: text
 
@@ -188,3 +194,145 @@ The release run then finished with LVS passing:
 .. code-block:: text
 
    SIGNOFF FAIL stereo_chip (not signed off): 27 passed; failed: gatesim, rtl, clocks; not applicable: frozen, rebuilt, levels, faults
+
+Causes of the three failures
+============================
+
+- gatesim: the collar's ``A_BIST_EN`` register and the wrapper's ``A_MEN`` register both had no
+  reset. Powered up at 1, the macro samples an access on the first edge, and ``A_BIST_EN`` falls
+  after it. A bench case with every register at 1 (``tests/cases/powerup_ones.sh``) shows the
+  same error on 9f8d838's RTL at the second edge (10 ns). 56ed64b clears ``A_MEN`` on
+  ``rst_n``, and the case passes.
+- rtl: the points file names the 12 registers without a partner: bit 0 of the eight stage
+  copies of the divisor, which equals bit 0 of its triple, and bit 25 of the four partial
+  products, which equals bit 24. The 1,130 differing registers are the triangulator's data
+  stages. Their clock gates' test input was scan enable or the reset term, and the comparison
+  holds the gates' test pins low, so with the reset low the RTL loaded stages that the netlist
+  held. 27dae61 keeps only the upper bits of the triple, makes the products 25 bits wide, and
+  drops the reset term, which changed nothing in function since every valid bit is clear during
+  a reset.
+- clocks: the tree builder hung ``dr_shift[72]`` (at x = 924 um) on the ``jtag_tck`` leaf
+  ``clknet_5_28__leaf_jtag_tck_core`` whose buffer stands at x = 1952 um, with its three other
+  registers near x = 2230 um. 983f866 moves every register more than 200 um from its leaf to
+  the nearest leaf of the same tree with room. On 9f8d838's tree database it moves 40
+  registers, ``dr_shift[72]`` to a leaf 247 um away.
+
+Layout of 4d0f0d9
+=================
+
+The clone of 4d0f0d9 carries the three mends. It was started at 20:44, and ``make layout``
+ended at 23:53. Before the layout reached the tree, ``signoff run --only rtl,gatesim`` on a
+copy of the configuration that names the placed database passed both checks (gatesim 24 of 24
+in 696 s, rtl 7 of 7 in 847 s, 130 of 39,545 compare points resting on random cycles). The tree
+step moved 27 registers to a nearer leaf and left three between 202 and 250 um from theirs.
+
+.. code-block:: text
+
+   Scan chain 0: 1542 flops ... Scan chain 7: 1543 flops
+   Total          3831934        781938           20.41%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 7616656 um
+   worst slack max -0.06   worst slack min 0.12
+   [INFO DRT-0199]   Number of violations = 0.
+   ECO: 33 cells new or resized on the routed wires, 62 nets routed again
+   After the ECO:
+   worst slack max -0.42
+   worst slack min 0.07
+
+The flow's figures after the ECO are on its own constraints and estimates, which read the
+crossbar paths about 0.45 ns slower than sign-off (run repeat-1). ``runs/release-1.2.png`` is
+this layout (``make layout-image`` in the clone). The sealed GDS:
+
+.. code-block:: text
+
+   cff7ec2ebb4538833ab162f20e6b9bba14922f237679eb4a07791b04e9a8d3f0  6_final_sealed.gds
+
+The recorded run (``--only
+bench,size,placement,routing,power,ir,corners,parasitics,slack,constrained,exceptions --record``)
+passed its 11 checks and wrote ``runs/signoff.csv``. Worst slack in ns:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Mode
+     - slow, setup / hold
+     - typical, setup / hold
+     - fast, setup / hold
+   * - func, bist
+     - +0.222 / +0.129
+     - +1.954 / +0.076
+     - +2.730 / +0.059
+   * - shift
+     - +2.792 / +0.129
+     - +3.289 / +0.076
+     - +3.583 / +0.059
+   * - loc
+     - +0.222 / +0.154
+     - +3.232 / +0.130
+     - +3.583 / +0.102
+
+The worst setup path is the crossbar's ``group_select_1`` to ``fine_hits_2`` in lane 3
+(+0.222 ns, func, loc and bist), and the worst hold path is ``link_data[6]`` to its pad register
+(+0.059 ns at the fast corner). Power at the workload's activity is 120.4 mW, and the static drop
+is 0.63% on VDD and 0.75% on VSS at that power (limit 1.6%).
+
+Release checks of 4d0f0d9
+=========================
+
+``signoff run signoff/stereo_chip.toml --release -j 6`` and ``make -k final-checks
+SIGNOFF_OUT=build/signoff/record`` were started in the clone at 23:49, once the sealed GDS was
+written. The release run ended:
+
+.. code-block:: text
+
+   FAIL  clocks       32 of 33 items passed, 1769 s
+           fail pending/slew/*/typ_1p20V_25C: nothing fails under the pending row stereo_chip:clocks:slew/*/typ_1p20V_25C: remove the row
+   FAIL  gatesim      24 of 25 items passed, 1772 s
+           fail pending/*: nothing fails under the pending row stereo_chip:gatesim: remove the row
+   FAIL  rtl          7 of 8 items passed, 1986 s
+           fail pending/registers: nothing fails under the pending row stereo_chip:rtl:registers: remove the row
+   SIGNOFF FAIL stereo_chip (not signed off): 27 passed; failed: gatesim, rtl, clocks; not applicable: frozen, rebuilt, levels, faults
+
+So every check of the three mends passes on this layout (gatesim 24 of 24 runs, rtl with 136 of
+39,545 compare points resting on random cycles, clock slew at every corner), and the run fails
+only on the three pending rows that 4d0f0d9 still carried. 35178e1 removes them and changes
+nothing else that the layout reads. A second checkout of 35178e1, with its ``build/`` linked to
+the same layout, then ran ``--release`` again into ``build/signoff/release2`` (below).
+
+``make -k final-checks`` passed every step but the last:
+
+.. code-block:: text
+
+   check_floorplan: all checks PASS
+   core_clk  slow  register   11700   2.368   2.652   3.159
+   link_clk  slow  register     653   0.856   2.052   3.339
+   PASS: insertion delay of core_clk and link_clk within 3.5 ns at slow and fast
+   reset_xcheck: PASS, 11 s
+   scan_shift: PASS, 1744 shift cycles, 91 s
+   loc_pattern: PASS, 3 patterns, 36434 flops compared, 595 masked, 809 s
+   VDD    316938     7.58    0.632      0.790  FILLER_270_4152/VDD on Metal1 at (2355.12, 1387.26)
+   VSS    316926     9.04    0.753      0.942  FILLER_337_4328/VSS on Metal1 at (2439.60, 1640.52)
+   PASS: every rail within 1.6% at the workload's power and 2% at 1.25 times it
+   PASS: every supply wire and via of VDD and VSS within 70% of the DC limit
+   loc_gate_pattern: PASS, 3 patterns, 2327 gated registers held with the enable low and 15 loaded with it high, 747 s
+   PASS: no mode loses half of its worst setup or hold slack to the drawn fill
+   core_clk  slow  register   11700   2.504   2.781   3.238
+   link_clk  slow  register     653   0.935   2.226   3.592 above 3.5
+   FAIL: insertion delay above 3.5 ns, or a corner could not be timed
+
+The fill adds 106.0 pF to 905.3 pF of wire (11.7%). With it, worst setup is +0.174 ns (func,
+loc and bist) and worst hold +0.042 ns. The fill's lowest density windows (estimate of
+``gds_finish.py``) are Metal2 27.6%, Metal3 29.4%, Metal4 41.2% and Metal5 43.9%.
+
+The insertion delay with the fill fails on ``link_clk``. A listing of the latest arrivals on the
+filled extraction puts all 18 host transmitter output registers between 3.512 and 3.592 ns, and
+every other ``link_clk`` register at 2.53 ns or earlier. The host register delay branch clocks
+these registers about 1 ns after the rest of the tree, for the ``host_ready`` round trip, and
+the fill adds 0.25 ns to them (3.339 ns without it). On 9f8d838's layout the same registers
+came to 3.250 ns without the fill and 3.464 ns with it. The branch's delay is set on placement
+estimates, so its end moves by about 0.1 ns from layout to layout, which leaves too little room
+for the fill. A probe of the host port on this layout's sign-off extraction (OpenSTA, the func
+constraints without the sign-off derates) gives ``host_ready`` +0.32 ns to the output registers
+at the slow corner, output setup +1.65 ns and output hold +0.46 ns at the fast corner, so an
+earlier branch end would take most of ``host_ready``'s slack. The miss stands in
+``signoff/pending`` under ``insertion-delay-fill`` and needs a new layout.

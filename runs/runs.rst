@@ -12,7 +12,7 @@ and timed one corner a session.
 
 ``runs/signoff.csv`` is written by ``signoff run signoff/stereo_chip.toml --record`` and holds the
 main figures of the last recorded sign-off run, against which the next run's record check
-compares. It holds the figures of release 1.1's build (run release-1.1), renewed by the checks
+compares. It holds the figures of release 1.2's clone of 4d0f0d9 (run release-1.2), renewed by the checks
 that give them, ``signoff run --only ... --record``.
 
 The flow's placement and global-route estimates are compared with sign-off on the eco-1 layout in
@@ -256,6 +256,16 @@ The flow's placement and global-route estimates are compared with sign-off on th
      - +0.084
      - 0 on every layer
      - 110,276 cells, 51.98%
+     - drc passes (release, extra rules left out)
+     - `release-1.2`_
+
+   * - release-1.2, 4d0f0d9
+     - clean ``make layout`` of 4d0f0d9; recorded figures renewed; ``--release`` passes gatesim, rtl and clocks but fails on their stale pending rows (27 passed, LVS among them); ``make final-checks`` fails the insertion delay with the fill (``link_clk`` 3.592 ns)
+     - +0.222 (func, loc and bist, crossbar), sign-off; +0.174 with the fill
+     - 0
+     - +0.059
+     - 0 on every layer
+     - 110,367 cells, 51.99%
      - drc passes (release, extra rules left out)
      - `release-1.2`_
 

@@ -24,38 +24,36 @@ release-1.0, layout of commit 383bc12) gave SIGNOFF PASS in the whole sign-off r
 This checkout is release 1.2, which is not signed off yet. It is a new layout from synthesis, and
 its RTL differs from release 1.0's in five ways: grid words are read over SPI with RUN at 1 and
 are written and read during CORE_RESET; `A_BIST_EN` has no reset and changes only an idle edge
-after the collar's last access, on an `rst_n` too; the triangulator's stages are elastic, so the
-points still in the core leave after a LINK_RESET; every register outside a soft reset reads the
-flops that the reset clears through a mask; and the clock gates' test input comes from the core
-scan enable (the change that release 1.1 was to make as a metal-only ECO). The fill keeps 1 um
-from clock and setup-critical wires on their own layer, and from the nets of paths under 0.5 ns
-on the layers above and below as well, and `make final-checks` also times both clock trees on the
-extraction with the drawn fill.
+after the collar's last access, on an `rst_n` too, while the SRAM wrapper's `A_MEN` is cleared by
+`rst_n`, so that an `A_BIST_EN` that powers up high falls between idle edges; the triangulator's
+stages are elastic, so the points still in the core leave after a LINK_RESET; every register
+outside a soft reset reads the flops that the reset clears through a mask; and the clock gates'
+test input comes from the core scan enable (the change that release 1.1 was to make as a
+metal-only ECO). The fill keeps 1 um from clock and setup-critical wires on their own layer, and
+from the nets of paths under 0.5 ns on the layers above and below as well, and `make
+final-checks` also times both clock trees on the extraction with the drawn fill.
 
-- Release run (`runs/release-1.2.rst`): a clean clone of commit 9f8d838 with an empty `build/`,
-  laid out from synthesis to the sealed GDS. The recorded sign-off checks (bench, size,
-  placement, routing, power, corners, parasitics, slack, constrained, exceptions) pass on it:
-  worst setup +0.301 ns (func and bist, `host_ready` to `host_last`), `loc` +0.325 ns, shift
-  +2.940 ns, worst hold +0.084 ns (shift, fast corner). The drawn fill passes the kit's deck
-  (release run's drc, extra rules left out as at any release of this size), `make
-  fill-coupling` (worst setup +0.222 ns with the fill) and `make insertion-delay-fill`. Its
-  `--release` run fails three checks: gatesim (the macro model sees an access next to an
-  `A_BIST_EN` change after reset, in every run of the synthesized netlist, because `A_BIST_EN`
-  has no reset), clocks (one TAP clock pin at 163.8 ps of slew against 150 ps, typical corner)
-  and rtl (12 merged triangulator registers leave 1,130 registers unmatched; `equiv` passes).
-  LVS passes. `make final-checks` has not passed as one command on it (the
-  steps were run one by one; the IR step lacked a folder with both its inputs).
-- Development build (`runs/rebuild-1.rst`): the same RTL but for the BIST collar's last change,
-  built in the working checkout, on which the fill of 9f8d838 was judged. With that fill the
-  kit's deck passes in sign-off's drc check, the extra rules included, `make fill-coupling`
-  passes (`loc` +0.253 ns without the fill, +0.173 ns with it) and `make insertion-delay-fill`
-  gives 3.336 ns (`core_clk`) and 3.338 ns (`link_clk`). LVS passes on it.
+- Release run (`runs/release-1.2.rst`): a clean clone of commit 4d0f0d9 with an empty `build/`,
+  laid out from synthesis to the sealed GDS. The recorded checks pass on it: worst setup
+  +0.222 ns at the slow corner (func, loc and bist, a crossbar path), shift +2.792 ns, worst hold
+  +0.059 ns (`link_data[6]` at the fast corner), power 120.4 mW, static drop 0.63% (VDD) and
+  0.75% (VSS). Its `--release` run passed 27 checks, LVS and drc (extra rules left out, as at any
+  release of this size) among them, and the checks of gatesim, rtl and clock slew that failed on
+  the previous clone (9f8d838) now pass; it ended SIGNOFF FAIL only because 4d0f0d9 still listed
+  those three as pending. RELEASE2_RESULT `make -k final-checks` passed every step but the
+  insertion delay with the drawn fill: `link_clk` reaches 3.592 ns at the host transmitter's
+  output registers against 3.5 ns (3.339 ns without the fill); `core_clk` has 3.238 ns. With the
+  fill, worst setup is +0.174 ns and worst hold +0.042 ns.
+- Development build (`runs/rebuild-1.rst`): an earlier RTL of release 1.2, built in the working
+  checkout, on which the fill of 9f8d838 was judged. With that fill the kit's deck passes in
+  sign-off's drc check, the extra rules included, and LVS passes.
 
 Releases 1.0.1 and 1.1 were never released. Commit d8ddfca's fill breaks the kit's density rules
 (`runs/release-1.0.1.rst`), and release 1.2 carries 1.1's change in its base layers.
 
-Items not signed off at this commit: release 1.2's whole sign-off, `--release` and
-`make final-checks`, and its release note with the sealed GDS checksum.
+Items not signed off at this commit: the insertion delay of `link_clk` with the drawn fill
+(listed in `signoff/pending`), release 1.2's whole sign-off run, which has not been run on the
+clone of 4d0f0d9, and its release note with the sealed GDS checksum.
 
 | Target (the specification's) | Measured | Run, commit |
 | --- | --- | --- |
@@ -77,8 +75,8 @@ Items not signed off at this commit: release 1.2's whole sign-off, `--release` a
 | Supply current density under 70% of the DC limit | worst 36.6% of the DC limit (VSS, a Metal1 wire), VDD 26.1% | release-1.0, 383bc12, `make final-checks` |
 | DRC and LVS clean, GDS with seal ring and fill | LVS passes on the sealed and filled GDS, and the kit's deck finds no marker. Sign-off leaves out the recommended Pad.fR markers inside the kit's pad cells | release-1.0, 383bc12, sign-off drc and lvs |
 
-The sign-off extraction leaves the metal fill out; for release 1.2 see its development build
-above. Measured on the layout of repeat-1
+The sign-off extraction leaves the metal fill out; for release 1.2 see its release run above.
+Measured on the layout of repeat-1
 (`runs/fill-coupling.rst`), the fill as release 1.0 drew it added 11.2% to the wire capacitance,
 took 0.47 ns from the worst setup path and delayed both clocks by 0.20 ns. Release 1.0's own
 layout was not measured, so its +0.241 ns and 3.347 ns above do not include the fill, and with a

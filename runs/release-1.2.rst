@@ -299,6 +299,18 @@ only on the three pending rows that 4d0f0d9 still carried. 35178e1 removes them 
 nothing else that the layout reads. A second checkout of 35178e1, with its ``build/`` linked to
 the same layout, then ran ``--release`` again into ``build/signoff/release2`` (below).
 
+The second release run, in the checkout of 35178e1 on the same layout, passed:
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed, 1971 s
+   PASS  drc          3 of 3 items passed, 2396 s
+   PASS  lvs          23 of 23 items passed, 2761 s
+   SIGNOFF PASS stereo_chip: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The whole sign-off run, whose drc also runs the kit's extra rules (about 2.4 h), was not run on
+this layout.
+
 ``make -k final-checks`` passed every step but the last:
 
 .. code-block:: text

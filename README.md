@@ -34,16 +34,18 @@ from the nets of paths under 0.5 ns on the layers above and below as well, and `
 final-checks` also times both clock trees on the extraction with the drawn fill.
 
 - Release run (`runs/release-1.2.rst`): a clean clone of commit 4d0f0d9 with an empty `build/`,
-  laid out from synthesis to the sealed GDS. The recorded checks pass on it: worst setup
-  +0.222 ns at the slow corner (func, loc and bist, a crossbar path), shift +2.792 ns, worst hold
-  +0.059 ns (`link_data[6]` at the fast corner), power 120.4 mW, static drop 0.63% (VDD) and
-  0.75% (VSS). Its `--release` run passed 27 checks, LVS and drc (extra rules left out, as at any
-  release of this size) among them, and the checks of gatesim, rtl and clock slew that failed on
-  the previous clone (9f8d838) now pass; it ended SIGNOFF FAIL only because 4d0f0d9 still listed
-  those three as pending. RELEASE2_RESULT `make -k final-checks` passed every step but the
-  insertion delay with the drawn fill: `link_clk` reaches 3.592 ns at the host transmitter's
-  output registers against 3.5 ns (3.339 ns without the fill); `core_clk` has 3.238 ns. With the
-  fill, worst setup is +0.174 ns and worst hold +0.042 ns.
+  laid out from synthesis to the sealed GDS. The recorded checks pass on it: worst setup +0.222 ns
+  at the slow corner (func, loc and bist, a crossbar path), shift +2.792 ns, worst hold +0.059 ns
+  (`link_data[6]` at the fast corner), power 120.4 mW, static drop 0.63% (VDD) and 0.75% (VSS).
+  Its `--release` run passed 27 checks, LVS and drc (extra rules left out, as at any release of
+  this size) among them, and the checks of gatesim, rtl and clock slew that failed on the previous
+  clone (9f8d838) now pass; it ended SIGNOFF FAIL only because 4d0f0d9 still listed those three as
+  pending. A second checkout of 35178e1, which removes those rows and changes nothing that the
+  layout reads, ran `--release` on the same layout: SIGNOFF PASS, 30 checks passed. `make -k
+  final-checks` passed every step but the insertion delay with the drawn fill: `link_clk` reaches
+  3.592 ns at the host transmitter's output registers against 3.5 ns (3.339 ns without the fill);
+  `core_clk` has 3.238 ns. With the fill, worst setup is +0.174 ns and worst hold +0.042 ns. The
+  whole sign-off run (with the kit's extra DRC rules) has not been run on this layout.
 - Development build (`runs/rebuild-1.rst`): an earlier RTL of release 1.2, built in the working
   checkout, on which the fill of 9f8d838 was judged. With that fill the kit's deck passes in
   sign-off's drc check, the extra rules included, and LVS passes.

@@ -16,13 +16,32 @@ source [file join [file dirname [info script]] corner_parasitics.tcl]
 corner_parasitics $::env(RESULTS_DIR)/6_fill_keepout
 source [file join [file dirname [info script]] host_port_repair.tcl]
 
+# The link_clk tree takes the critical class. Its end at the host output
+# registers, which the host register delay branch clocks about 1 ns after the
+# rest of the tree, came within 0.2 ns of the insertion limit, and with a
+# keep-out on its own layer alone the fill added 0.25 ns there (release-1.2,
+# clone of 4d0f0d9: 3.592 ns against 3.5; 3.440 ns with this class).
 set critical [dict create]
+set link_clock_nets 0
 foreach net [$block getNets] {
-  if { [$net getSigType] == "CLOCK" } {
-    dict set critical [$net getName] [list clock $net]
+  if { [$net getSigType] != "CLOCK" } {
+    continue
   }
+  set kind clock
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isOutputSignal] } {
+      continue
+    }
+    set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if { $pin != "" && "link_clk" in [lmap clock [get_property $pin clocks] { get_name $clock }] } {
+      set kind critical
+      incr link_clock_nets
+    }
+  }
+  dict set critical [$net getName] [list $kind $net]
 }
 set clock_nets [dict size $critical]
+puts "Fill keep-out: $link_clock_nets link_clk tree nets in the critical class"
 
 set slack_limit $::env(FILL_KEEPOUT_SLACK)
 set critical_limit $::env(FILL_CRITICAL_SLACK)
@@ -50,7 +69,7 @@ foreach path $paths {
     }
   }
 }
-set critical_nets [llength [lsearch -all -index 0 [dict values $critical] critical]]
+set critical_nets [expr { [llength [lsearch -all -index 0 [dict values $critical] critical]] - $link_clock_nets }]
 puts [format "Fill keep-out: %d clock nets, %d nets on %d paths under %.2f ns of setup slack, %d of them on %d paths under %.2f ns" \
   $clock_nets [expr { [dict size $critical] - $clock_nets }] [llength $paths] $slack_limit \
   $critical_nets $critical_paths $critical_limit]

@@ -30,7 +30,8 @@ stages are elastic, so the points still in the core leave after a LINK_RESET; ev
 outside a soft reset reads the flops that the reset clears through a mask; and the clock gates'
 test input comes from the core scan enable (the change that release 1.1 was to make as a
 metal-only ECO). The fill keeps 1 um from clock and setup-critical wires on their own layer, and
-from the nets of paths under 0.5 ns on the layers above and below as well, and `make
+from the nets of paths under 0.5 ns on the layers above and below as well (from 396dc44 on, the
+`link_clk` tree too, which the clone below does not carry), and `make
 final-checks` also times both clock trees on the extraction with the drawn fill.
 
 - Release run (`runs/release-1.2.rst`): a clean clone of commit 4d0f0d9 with an empty `build/`,
@@ -55,7 +56,9 @@ Releases 1.0.1 and 1.1 were never released. Commit d8ddfca's fill breaks the kit
 
 Items not signed off at this commit: the insertion delay of `link_clk` with the drawn fill
 (listed in `signoff/pending`), release 1.2's whole sign-off run, which has not been run on the
-clone of 4d0f0d9, and its release note with the sealed GDS checksum.
+clone of 4d0f0d9, and its release note with the sealed GDS checksum. 396dc44 keeps the fill off
+the `link_clk` tree on the layers above and below as well. A trial of it on the clone's database
+is in `runs/release-1.2.rst`; it takes effect only in a new layout.
 
 | Target (the specification's) | Measured | Run, commit |
 | --- | --- | --- |
@@ -121,7 +124,7 @@ Open items are listed under Status. Known weaknesses:
 
 - The sign-off extraction leaves the metal fill out (see Status). The keep-out rests on the
   flow's extraction to choose the critical nets, and `make fill-coupling` measures the effect on
-  each finished layout; it has run on the layouts of repeat-1 and setup-round-1 only.
+  each finished layout.
 - `equiv` holds the clock gates' test pins low, since in the RTL the core retiming register,
   whose state the comparison leaves free, reaches them. So `equiv` does not judge the gates' test
   input; the launch-off-capture gate simulation (`make loc-gate-pattern`) and the scan shift

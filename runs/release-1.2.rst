@@ -348,3 +348,39 @@ constraints without the sign-off derates) gives ``host_ready`` +0.32 ns to the o
 at the slow corner, output setup +1.65 ns and output hold +0.46 ns at the fast corner, so an
 earlier branch end would take most of ``host_ready``'s slack. The miss stands in
 ``signoff/pending`` under ``insertion-delay-fill`` and needs a new layout.
+
+Trial of the link_clk keep-out
+==============================
+
+On the same database, the fill was drawn again with the ``link_clk`` tree's wires in the critical
+class of the keep-out (1 um on their own layer and on the layers above and below), extracted
+with ``scripts/fill_coupling.py --modes func``, and timed with ``scripts/insertion_delay.tcl``.
+The first trial chose the tree by net names (142 nets, 6,401 shapes), the second used the keep-out
+file of 396dc44's ``fill_keepout.tcl``, which finds the tree by the clocks at each clock net's
+driver (155 nets, 8,834 critical shapes in all).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Fill
+     - ``link_clk`` latest, slow
+     - lowest Metal2 / Metal3 window
+     - fill added to the wires
+   * - as drawn in the clone
+     - 3.592 ns
+     - 27.6% / 29.4%
+     - 106.0 pF (11.7%)
+   * - tree by net names
+     - 3.440 ns
+     - 27.5% / 29.4%
+     - 105.2 pF (11.6%)
+   * - tree by clocks (396dc44)
+     - 3.421 ns
+     - 27.5% / 29.3%
+     - 105.1 pF (11.6%)
+
+``core_clk`` stays at 3.238 ns in every trial. With 396dc44's fill, func's worst setup is
++0.175 ns and worst hold +0.056 ns with the fill extracted (+0.174 and +0.042 ns with the fill as
+drawn in the clone). The trials drew the fill only and did not run the
+kit's deck on it.

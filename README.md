@@ -57,8 +57,8 @@ Releases 1.0.1 and 1.1 were never released. Commit d8ddfca's fill breaks the kit
 Items not signed off at this commit: the insertion delay of `link_clk` with the drawn fill
 (listed in `signoff/pending`), release 1.2's whole sign-off run, which has not been run on the
 clone of 4d0f0d9, and its release note with the sealed GDS checksum. 396dc44 keeps the fill off
-the `link_clk` tree on the layers above and below as well. A trial of it on the clone's database
-is in `runs/release-1.2.rst`; it takes effect only in a new layout.
+the `link_clk` tree on the layers above and below as well. Drawn on the clone's database, that
+fill gives `link_clk` 3.421 ns (`runs/release-1.2.rst`); it takes effect only in a new layout.
 
 | Target (the specification's) | Measured | Run, commit |
 | --- | --- | --- |

@@ -462,8 +462,8 @@ the core pipeline alone. ``jtag_trst_n``, or TMS held high for five TCK cycles, 
      - Source and scope
    * - ``core_rst_n``
      - core
-     - ``rst_n`` through a synchronizer. Registers, SPI target, BIST controller and collars, and
-       the rectifier's grid access for SPI.
+     - ``rst_n`` through a synchronizer. Registers, SPI target, BIST controller and collars, the
+       SRAM wrappers' ``A_MEN`` register, and the rectifier's grid access for SPI.
    * - ``pipe_rst_n``
      - core
      - ``core_rst_n`` and not CONTROL.CORE_RESET. Rectifier, column tracker, bin writers, loader,
@@ -478,6 +478,9 @@ the core pipeline alone. ``jtag_trst_n``, or TMS held high for five TCK cycles, 
      - link
      - ``link_rst_n`` and ``pipe_rst_n`` synchronized into the link domain. Link side of both
        FIFOs, the receiver's beat assembly and the transmitter.
+   * - ``tap_rst_n``
+     - tck
+     - ``jtag_trst_n``, asynchronous.
 
 A soft reset clears its flops through their clear pins, a path that the timer does not follow.
 Every register that stays out of that reset reads those flops through a mask, set from the edge
@@ -486,9 +489,6 @@ LINK_RESET the rectifier takes no record and the triangulator writes no point. U
 the registers' counters, status bits and commit input, the BIST start and the rectifier's grid
 access ignore the pipeline. ``make reset-crossings`` lists every register that samples a register
 whose clear it does not share, and fails unless a mask or a written reason covers it.
-   * - ``tap_rst_n``
-     - tck
-     - ``jtag_trst_n``, asynchronous.
 
 A reset of either domain resets both sides of both FIFOs, each side through its own synchronizer,
 so the Gray pointers never disagree. The FIFOs are flushed, a partly sent point is dropped, and

@@ -12,8 +12,8 @@ and timed one corner a session.
 
 ``runs/signoff.csv`` is written by ``signoff run signoff/stereo_chip.toml --record`` and holds the
 main figures of the last recorded sign-off run, against which the next run's record check
-compares. It holds the figures of release 1.2's clone of 4d0f0d9 (run release-1.2), renewed by the checks
-that give them, ``signoff run --only ... --record``.
+compares. It holds the figures of release 1.2 (run release-1.2). The whole sign-off run on the
+build of f3424a8 wrote the same figures as the recorded run on the clone of 4d0f0d9.
 
 The flow's placement and global-route estimates are compared with sign-off on the eco-1 layout in
 `correlation-eco-1`_, which set the wire RC and margins of the runs after it.
@@ -267,6 +267,16 @@ The flow's placement and global-route estimates are compared with sign-off on th
      - 0 on every layer
      - 110,367 cells, 51.99%
      - drc passes (release, extra rules left out)
+     - `release-1.2`_
+
+   * - release-1.2, f3424a8
+     - clean ``make layout`` of f3424a8, the final database equal to 4d0f0d9's and the fill kept off the ``link_clk`` tree; whole sign-off run SIGNOFF PASS (29 passed, extra DRC rules included); ``--release`` SIGNOFF PASS (30 passed); ``make final-checks`` every step passed, not in one command (the fill coupling's session once differed by 25 fs)
+     - +0.222 (func, loc and bist, crossbar), sign-off; +0.175 with the fill
+     - 0
+     - +0.059
+     - 0 on every layer
+     - 110,367 cells, 51.99%
+     - drc passes (main, extra and density rules)
      - `release-1.2`_
 
 .. _place-1: place-1.rst

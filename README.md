@@ -9,95 +9,73 @@ with twelve 256 x 32 SRAM macros, inside a 72-pad ring, with eight scan chains a
 BIST run over JTAG. The specification is in `doc/plan.rst`, the ports and registers in
 `doc/interface.rst`, and the review of the plan in `doc/design_review.rst`.
 
-![routed layout of run release-1.0](runs/release-1.0.png)
+![routed layout of run release-1.2](runs/release-1.2.png)
 
-The picture is the routed layout of run release-1.0 (the clean build of commit 383bc12): the pad
+The picture is the routed layout of run release-1.2 (the clean build of commit f3424a8): the pad
 ring, the twelve SRAM macros, the power grid on the top metals and the signal routing on Metal2 to
 Metal5.
 
 ## Status
 
-Release 1.0 (`doc/release-1.0.rst`) is signed off: `make signoff` from a clean checkout (run
-release-1.0, layout of commit 383bc12) gave SIGNOFF PASS in the whole sign-off run and with
-`--release`, and `make final-checks` passed. The table below gives that run's figures.
+Release 1.2 (`doc/release-1.2.rst`) passes the sign-off command. A clean clone of commit f3424a8
+with an empty `build/` ran `make layout` from synthesis to the sealed and filled GDS (run
+release-1.2, `runs/release-1.2.rst`). The whole sign-off run gave SIGNOFF PASS (29 checks passed,
+the kit's extra DRC rules included), and `signoff run --release` on the same build gave SIGNOFF
+PASS (30 passed). The whole run ran in a second clone of f3424a8 whose sign-off inputs from
+`build/` (the synthesized netlist, the final database, the scan chain file and the sealed GDS) are
+byte for byte those of the release clone, so that the extra rules' 2.5 hours fitted beside the
+layout. Every step of `make final-checks` has passed on this build, but not yet in one command:
+the first run failed at the fill coupling step, whose own timing session found a path 25 fs worse
+than sign-off's at one endpoint, and that step and the insertion delay with the fill then passed
+on the whole run's files. A second `make -k final-checks` as one command had not finished when
+this was committed. The table below gives the figures of that build.
 
-This checkout is release 1.2, which is not signed off yet. It is a new layout from synthesis, and
-its RTL differs from release 1.0's in five ways: grid words are read over SPI with RUN at 1 and
-are written and read during CORE_RESET; `A_BIST_EN` has no reset and changes only an idle edge
-after the collar's last access, on an `rst_n` too, while the SRAM wrapper's `A_MEN` is cleared by
-`rst_n`, so that an `A_BIST_EN` that powers up high falls between idle edges; the triangulator's
-stages are elastic, so the points still in the core leave after a LINK_RESET; every register
-outside a soft reset reads the flops that the reset clears through a mask; and the clock gates'
-test input comes from the core scan enable (the change that release 1.1 was to make as a
-metal-only ECO). The fill keeps 1 um from clock and setup-critical wires on their own layer, and
-from the nets of paths under 0.5 ns on the layers above and below as well (from 396dc44 on, the
-`link_clk` tree too, which the clone below does not carry), and `make
-final-checks` also times both clock trees on the extraction with the drawn fill.
+Release 1.2 is a new layout from synthesis. Its RTL differs from release 1.0's in five ways: grid
+words are read over SPI with RUN at 1 and are written and read during CORE_RESET; `A_BIST_EN` has
+no reset and changes only an idle edge after the collar's last access, on an `rst_n` too, while
+the SRAM wrapper's `A_MEN` is cleared by `rst_n`, so that an `A_BIST_EN` that powers up high falls
+between idle edges; the triangulator's stages are elastic, so the points still in the core leave
+after a LINK_RESET; every register outside a soft reset reads the flops that the reset clears
+through a mask; and the clock gates' test input comes from the core scan enable (the change that
+release 1.1 was to make as a metal-only ECO). The fill keeps 1 um from clock and setup-critical
+wires on their own layer, and from the `link_clk` tree and the nets of paths under 0.5 ns on the
+layers above and below as well.
 
-- Release run (`runs/release-1.2.rst`): a clean clone of commit 4d0f0d9 with an empty `build/`,
-  laid out from synthesis to the sealed GDS. The recorded checks pass on it: worst setup +0.222 ns
-  at the slow corner (func, loc and bist, a crossbar path), shift +2.792 ns, worst hold +0.059 ns
-  (`link_data[6]` at the fast corner), power 120.4 mW, static drop 0.63% (VDD) and 0.75% (VSS).
-  Its `--release` run passed 27 checks, LVS and drc (extra rules left out, as at any release of
-  this size) among them, and the checks of gatesim, rtl and clock slew that failed on the previous
-  clone (9f8d838) now pass; it ended SIGNOFF FAIL only because 4d0f0d9 still listed those three as
-  pending. A second checkout of 35178e1, which removes those rows and changes nothing that the
-  layout reads, ran `--release` on the same layout: SIGNOFF PASS, 30 checks passed. `make -k
-  final-checks` passed every step but the insertion delay with the drawn fill: `link_clk` reaches
-  3.592 ns at the host transmitter's output registers against 3.5 ns (3.339 ns without the fill);
-  `core_clk` has 3.238 ns. With the fill, worst setup is +0.174 ns and worst hold +0.042 ns. The
-  whole sign-off run (with the kit's extra DRC rules) has not been run on this layout.
-- Development build (`runs/rebuild-1.rst`): an earlier RTL of release 1.2, built in the working
-  checkout, on which the fill of 9f8d838 was judged. With that fill the kit's deck passes in
-  sign-off's drc check, the extra rules included, and LVS passes.
-
+Release 1.0 (`doc/release-1.0.rst`, layout of commit 383bc12) was signed off the same way.
 Releases 1.0.1 and 1.1 were never released. Commit d8ddfca's fill breaks the kit's density rules
 (`runs/release-1.0.1.rst`), and release 1.2 carries 1.1's change in its base layers.
 
-Items not signed off at this commit: the insertion delay of `link_clk` with the drawn fill
-(listed in `signoff/pending`), release 1.2's whole sign-off run, which has not been run on the
-clone of 4d0f0d9, and its release note with the sealed GDS checksum. 396dc44 keeps the fill off
-the `link_clk` tree on the layers above and below as well. Drawn on the clone's database, that
-fill gives `link_clk` 3.421 ns (`runs/release-1.2.rst`); it takes effect only in a new layout.
-
 | Target (the specification's) | Measured | Run, commit |
 | --- | --- | --- |
-| Core clock 133 MHz (7.518 ns), slow corner, 5% OCV, every mode | met: +0.241 ns worst at the slow corner (func, loc and bist), shift +2.042 ns; typical +1.961 ns and fast +2.773 ns worst | release-1.0, 383bc12, sign-off |
-| Hold at every corner, 50 ps uncertainty | met in every mode: +0.138 ns slow, +0.136 ns typical, +0.101 ns fast (shift, the chain head fed from `link_data[2]`) | release-1.0, 383bc12, sign-off |
-| Host port at 100 MHz, 4.5 ns budgets against the forwarded `host_clk` | met: `host_ready` +0.304 ns at the slow corner, output hold +0.393 ns at the fast corner | release-1.0, 383bc12, sign-off |
-| Throughput at most 5.32 core cycles per left peak | 5.125 | bench `test=throughput`, release-1.0's sign-off |
-| Full-rate workload with `link_hold` never asserted, nothing dropped | passes | bench `test=workload`, release-1.0's sign-off |
-| About 32,000 placed cells (planned size corrected to 100,000 in the specification) | 109,764 placed and 12 macros at `LANES` = 4 | release-1.0, 383bc12, `make final-checks` |
-| Rectangular core at 52% utilization | 51.76%, core 2420.64 x 1844.64 um, die 3144 x 2568 um (8,073,792 um2 against the 8,080,000 goal) | release-1.0, 383bc12, `make final-checks` |
-| 72 pads on their sides, supply pads as specified | 24 west, 24 east, 14 north, 10 south | release-1.0, 383bc12, `make final-checks` |
-| Eight scan chains within 1%, lockup latches at clock changes | 1,542 to 1,543 flops (0.06%), 8 lockup latches, every chain ending on a `link_clk` flop; a pattern through every chain of the final netlist | release-1.0, 383bc12, `make final-checks` |
-| Launch-off-capture pattern (design review, finding 6) | 36,276 flop comparisons in 3 patterns on the final netlist, no mismatch | release-1.0, 383bc12, `make final-checks` |
-| March C- on all twelve macros over the TAP, first failing address | the interface specification's procedure on the final netlist: all twelve pass, and a fault in each macro in turn is reported with its macro and first failing address; every bench run passes on the synthesized and final netlists | release-1.0, 383bc12, `make bist-netlist` and sign-off gatesim |
-| 90% of RTL lines and branches covered | passes | sign-off coverage, release-1.0's run, also in CI |
-| Insertion delay at most 3.5 ns (core_clk, link_clk) | core_clk 3.347 ns, link_clk 3.340 ns at the slow corner on the sign-off run's extraction | release-1.0, 383bc12, `make final-checks` |
-| Routing on Metal1 to Metal5 | met: signal ports on the pad pins' Metal5 strips, no router marker, no short | release-1.0, 383bc12, sign-off routing |
-| Static IR drop within 2% at 1.25 times full-rate power (1.6% at the workload's) | VDD 7.40 mV (0.62%), VSS 8.91 mV (0.74%) at the workload's 120.3 mW; 0.77% and 0.93% at 1.25 times that power | release-1.0, 383bc12, sign-off ir |
-| Supply current density under 70% of the DC limit | worst 36.6% of the DC limit (VSS, a Metal1 wire), VDD 26.1% | release-1.0, 383bc12, `make final-checks` |
-| DRC and LVS clean, GDS with seal ring and fill | LVS passes on the sealed and filled GDS, and the kit's deck finds no marker. Sign-off leaves out the recommended Pad.fR markers inside the kit's pad cells | release-1.0, 383bc12, sign-off drc and lvs |
+| Core clock 133 MHz (7.518 ns), slow corner, 5% OCV, every mode | met: +0.222 ns worst at the slow corner (func, loc and bist, a crossbar path), shift +2.792 ns; typical +1.954 ns and fast +2.730 ns worst | release-1.2, f3424a8, sign-off |
+| Hold at every corner, 50 ps uncertainty | met in every mode: +0.129 ns slow, +0.076 ns typical, +0.059 ns fast (func, shift and bist, `link_data[6]` to its pad register) | release-1.2, f3424a8, sign-off |
+| Host port at 100 MHz, 4.5 ns budgets against the forwarded `host_clk` | met: `host_ready` +0.321 ns and output setup +1.646 ns at the slow corner, output hold +0.464 ns at the fast corner | release-1.2, f3424a8, sign-off and `make timing-reports` |
+| Throughput at most 5.32 core cycles per left peak | 5.125 | bench `test=throughput`, release-1.2's sign-off |
+| Full-rate workload with `link_hold` never asserted, nothing dropped | passes | bench `test=workload`, release-1.2's sign-off |
+| About 32,000 placed cells (planned size corrected to 100,000 in the specification) | 110,367 placed and 12 macros at `LANES` = 4 | release-1.2, f3424a8, `make final-checks` |
+| Rectangular core at 52% utilization | 51.99%, core 2420.64 x 1844.64 um, die 3144 x 2568 um (8,073,792 um2 against the 8,080,000 goal) | release-1.2, f3424a8, `make final-checks` |
+| 72 pads on their sides, supply pads as specified | 24 west, 24 east, 14 north, 10 south | release-1.2, f3424a8, `make final-checks` |
+| Eight scan chains within 1%, lockup latches at clock changes | 1,542 to 1,543 flops (0.06%), 8 lockup latches, no chain ending on a synchronizer's first stage; a pattern through every chain of the final netlist | release-1.2, f3424a8, `make final-checks` |
+| Launch-off-capture pattern (design review, finding 6) | 36,434 flop comparisons in 3 patterns on the final netlist (595 masked), no mismatch; the registers behind clock gates hold with the enable low and load with it high | release-1.2, f3424a8, `make final-checks` |
+| March C- on all twelve macros over the TAP, first failing address | the interface specification's procedure on the final netlist: all twelve pass, and a fault in each macro in turn is reported with its macro and first failing address; every bench run passes on the synthesized and final netlists | release-1.2, f3424a8, `make bist-netlist` and sign-off gatesim |
+| 90% of RTL lines and branches covered | passes | sign-off coverage, release-1.2's run, also in CI |
+| Insertion delay at most 3.5 ns (core_clk, link_clk) | core_clk 3.159 ns, link_clk 3.339 ns at the slow corner on the sign-off run's extraction; with the drawn fill extracted, core_clk 3.238 ns and link_clk 3.421 ns | release-1.2, f3424a8, `make final-checks` |
+| Routing on Metal1 to Metal5 | met: signal ports on the pad pins' Metal5 strips, no router marker, no short | release-1.2, f3424a8, sign-off routing |
+| Static IR drop within 2% at 1.25 times full-rate power (1.6% at the workload's) | VDD 7.58 mV (0.63%), VSS 9.04 mV (0.75%) at the workload's 120.4 mW; 0.79% and 0.94% at 1.25 times that power | release-1.2, f3424a8, sign-off ir |
+| Supply current density under 70% of the DC limit | worst 35.3% of the DC limit (VSS, a Metal1 wire), VDD 22.2% | release-1.2, f3424a8, `make final-checks` |
+| DRC and LVS clean, GDS with seal ring and fill | LVS passes on the sealed and filled GDS, and the kit's main, extra and density rules find no marker. Sign-off leaves out the recommended Pad.fR markers inside the kit's pad cells | release-1.2, f3424a8, sign-off drc and lvs |
 
-The sign-off extraction leaves the metal fill out; for release 1.2 see its release run above.
-Measured on the layout of repeat-1
-(`runs/fill-coupling.rst`), the fill as release 1.0 drew it added 11.2% to the wire capacitance,
-took 0.47 ns from the worst setup path and delayed both clocks by 0.20 ns. Release 1.0's own
-layout was not measured, so its +0.241 ns and 3.347 ns above do not include the fill, and with a
-loss of that size its setup slack would be negative. With the keep-out of commit d8ddfca the
-fill took 0.05 ns from the worst setup path of repeat-1, and on the layout with the setup round
-(run setup-round-1) `make fill-coupling` passes: worst setup +0.285 ns in func with the fill
-extracted, +0.275 ns without. That keep-out fails the kit's metal density rules, though
-(release-1.0.1); keep-outs of 1 um on the wire's own layer alone meet them on Metal2 to Metal4 in
-a trial, and their timing has not been measured.
+The sign-off extraction leaves the metal fill out. `make fill-coupling` extracts the drawn fill
+with the sign-off rules and times each mode with it. On release 1.2 the fill adds 105.1 pF (11.6%) to the
+wire capacitance, and worst setup with it is +0.175 ns and worst hold +0.056 ns (func, slow and
+fast corners). Release 1.0's layout was never measured with its fill, which on the layout of
+repeat-1 took 0.47 ns from the worst setup path (`runs/fill-coupling.rst`).
 
 The chip is one flat level, so no flat timing across a hierarchy applies. The runs are recorded
-in `runs/`, one table and a short record for each run that decided something; `runs/release-1.0.rst`
-holds the release run's sign-off lines and `runs/release-1.0-timing.rst` its timing and supply
-summary. The timing figures rest on the macro's own slow, typical and fast Liberty views.
-Release 1.0's layout stages ran on commit 383bc12 and its sign-off on 5719c84, which differs only
-in the pending list and the recorded figures.
+in `runs/`, one table and a short record for each run that decided something. `runs/release-1.2.rst`
+holds the release run's sign-off lines and `runs/release-1.2-timing.rst` its timing and supply
+summary (`runs/release-1.0.rst` and `runs/release-1.0-timing.rst` for release 1.0). The timing
+figures rest on the macro's own slow, typical and fast Liberty views.
 
 ## Building
 
@@ -120,11 +98,19 @@ after global placement of a new base release.
 
 ## Open items and known weaknesses
 
-Open items are listed under Status. Known weaknesses:
+No item stands open in `signoff/pending` at release 1.2. `make final-checks` has not yet passed
+as one command on release 1.2's build (see Status). Known weaknesses:
 
 - The sign-off extraction leaves the metal fill out (see Status). The keep-out rests on the
   flow's extraction to choose the critical nets, and `make fill-coupling` measures the effect on
   each finished layout.
+- `make fill-coupling` requires its own timing session on the sign-off extraction to repeat
+  sign-off's slack at every endpoint within 1 fs. On one run of release 1.2 it found a path 25 fs
+  worse at one endpoint with 36.4 ns of slack (`runs/release-1.2.rst`) and failed, while another
+  run on the same files matched exactly, so that session does not repeat exactly from run to run.
+- With the drawn fill, `link_clk` reaches 3.421 ns at the host output registers, 79 ps inside the
+  3.5 ns limit. The host register delay branch is set on placement estimates, and its end moved by
+  about 0.1 ns between earlier layouts.
 - `equiv` holds the clock gates' test pins low, since in the RTL the core retiming register,
   whose state the comparison leaves free, reaches them. So `equiv` does not judge the gates' test
   input; the launch-off-capture gate simulation (`make loc-gate-pattern`) and the scan shift

@@ -4,7 +4,7 @@ CONFIG := signoff/stereo_chip.toml
 
 .PHONY: all test bench bench-beyond-signoff mutants early check-floorplan ci signoff clean
 .PHONY: place-ci early-ci check-floorplan-ci check-floorplan-bad insertion-delay
-.PHONY: insertion-delay-bad insertion-delay-fill insertion-delay-fill-bad exception-checks-bad window-turnover-bad cal-done-bad reset-xcheck reset-xcheck-bad scan-shift scan-shift-bad layout final-checks power-checks-bad gds-finish-bad loc-pattern loc-pattern-bad loc-gate-pattern loc-gate-pattern-bad fill-coupling fill-coupling-bad mutant-proofs
+.PHONY: insertion-delay-bad insertion-delay-fill insertion-delay-fill-bad exception-checks-bad window-turnover-bad cal-done-bad counter-clear-bad reset-xcheck reset-xcheck-bad scan-shift scan-shift-bad layout final-checks power-checks-bad gds-finish-bad loc-pattern loc-pattern-bad loc-gate-pattern loc-gate-pattern-bad fill-coupling fill-coupling-bad mutant-proofs
 .PHONY: pad-table pad-table-bad reset-crossings reset-crossings-bad
 
 all: place-image
@@ -55,6 +55,10 @@ window-turnover-bad:
 # the bench must fail when a CAL_DONE write during BIST clears CAL_INVALID
 cal-done-bad:
 	bash tests/cases/cal_done_during_bist.sh
+
+# the bench must fail when DROP_FULL is cleared by a write to another address
+counter-clear-bad:
+	bash tests/cases/counter_clear_other_address.sh
 
 # the bench's surviving mutants proved equivalent at the ports, each proof beside a case that must fail
 mutant-proofs:

@@ -768,6 +768,28 @@ module stereo_chip_tb;
     clear_counters();
   endtask
 
+  // a write of any value clears the counter written and no other, and a write elsewhere clears none
+  task automatic check_counter_clears(input string what, input int points);
+    bit [31:0] expected[4];
+    bit [31:0] words[$];
+    expected = '{model.drop_full, model.drop_range, model.left_filed, points};
+    foreach (expected[k]) if (expected[k] == 0) fail($sformatf("%s: counter 0x%04h is 0 before its clear", what, ADDR_DROP_FULL + k));
+    spi_write1(ADDR_STATUS, 0);
+
+    for (int k = 0; k <= 4; k++) begin
+      spi_read(ADDR_DROP_FULL, 4, words);
+      foreach (words[n]) begin
+        if (words[n] !== expected[n]) fail($sformatf("%s: counter 0x%04h reads %0d, expected %0d after %s", what, ADDR_DROP_FULL + n,
+                                                      words[n], expected[n], (k == 0) ? "a STATUS write of 0" : $sformatf("a write to 0x%04h", ADDR_DROP_FULL + k - 1)));
+      end
+      if (k < 4) begin
+        spi_write1(ADDR_DROP_FULL + k, 32'h5A5A_A5A5);
+        expected[k] = 0;
+      end
+    end
+    model.clear_counters();
+  endtask
+
   task automatic reset_chip();
     rst_n = 0;
     jtag_trst_n = 0;
@@ -1363,7 +1385,7 @@ module stereo_chip_tb;
       wait_points(expected.size(), 100000.0);
       wait_quiet(2000.0, 20000.0);
       board.compare("occlusion", expected, 0, 1);
-      check_counters("occlusion", expected.size());
+      check_counter_clears("occlusion", expected.size());
       check_status("occlusion", STATUS_FRAMING_ERROR, STATUS_FRAMING_ERROR | STATUS_LINK_OVERFLOW | STATUS_FRAME_OPEN);
       if (irq !== 1'b1) fail("occlusion: irq not raised by FRAMING_ERROR and drops");
       spi_write1(ADDR_IRQ_ENABLE, IRQ_DROP);

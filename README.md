@@ -164,6 +164,9 @@ as one command on release 1.2's build (see Status). Known weaknesses:
   among them registers without reset qualified by a valid bit or pointer, clock gate latches,
   the SRAM wrappers at a core reset, `A_BIST_EN`, and the TAP capturing BIST results in the
   `jtag_tck` cycle where `rst_n` falls.
+- The counters count an event that falls in the cycle of their clearing write, while the
+  interface specification says the clear wins and the event is lost (found by reading the RTL;
+  not mended). No bench run puts an event and a clearing write in one cycle.
 - `test=link_reset_points` bounds the points lost at a link reset by 18, the host FIFO's 16, one
   in the transmitter and one partly sent; the interface specification gives no such figure.
 - The synthesis ties every flop without a reset to its own tie cell.
@@ -235,7 +238,7 @@ Other targets:
 | `make loc-pattern` | launch-off-capture patterns through every chain of the placed netlist |
 | `make loc-gate-pattern` | launch-off-capture patterns on the final netlist (`LOC_GATE_ODB` names another), in which each register behind a clock gate must hold at capture with its gate's enable low and load with it high; it fails where the gates take their test input from `test_mode`, as in release 1.0 |
 | `make power-checks-bad`, `make gds-finish-bad`, `make loc-pattern-bad`, `make loc-gate-pattern-bad`, `make bist-netlist-bad`, `make handoff-readback-bad`, `make chain-orders-bad`, `make timing-reports-bad` | the own checks on spoiled inputs, each of which must fail |
-| `make exception-checks-bad`, `make window-turnover-bad`, `make cal-done-bad` | the bench on injected faults, each of which its checks must catch (the exception checks include the soft reset masks and the triangulator's first stage) |
+| `make exception-checks-bad`, `make window-turnover-bad`, `make cal-done-bad`, `make counter-clear-bad` | the bench on injected faults, each of which its checks must catch (the exception checks include the soft reset masks and the triangulator's first stage) |
 | `make insertion-delay` | the project's own insertion delay check after the clock tree, on the placement estimate; `make final-checks` runs it on the final database with the sign-off run's extraction, and `make insertion-delay-bad` must fail without that extraction |
 | `make mutant-proofs` | the equivalence proofs of the mutation check's survivors, each with a case that must fail (SymbiYosys, outside CI) |
 | `make early` | `signoff run --early` on the placed database |

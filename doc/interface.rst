@@ -665,9 +665,9 @@ Counters and interrupt
 ----------------------
 
 A counter counts each event once, from either camera. A write of any value clears it, and an event
-in the cycle of the clearing write is lost. DROP is 1 while DROP_FULL or DROP_RANGE is not 0.
-``irq`` is the registered OR of STATUS bits 3 to 5 and DROP, each masked by its IRQ_ENABLE bit. It
-stays high until software clears its sources.
+in the cycle of the clearing write is counted after the clear. DROP is 1 while DROP_FULL or
+DROP_RANGE is not 0. ``irq`` is the registered OR of STATUS bits 3 to 5 and DROP, each masked by its
+IRQ_ENABLE bit. It stays high until software clears its sources.
 
 
 JTAG and memory BIST
@@ -999,7 +999,7 @@ Where two requests meet on one address or resource, the outcome is fixed as belo
      - RUN is refused, because CAL_INVALID is judged as it was before the write.
    * - Counter
      - event and clearing write in one cycle
-     - The clear wins and the event is lost.
+     - The event is counted after the clear.
    * - STATUS sticky bit
      - event and clearing write in one cycle
      - The bit stays set.
@@ -1037,14 +1037,13 @@ The chain orders and lengths are handed over with the layout. During scan the te
   shift-out pulse, then shift at 25 MHz.
 
 There are 89 clock gates. The 77 in the calibration registers gate the plane coefficients and the
-16-bit and wider settings of the shadow set, the working set, the grid access registers and the
-read path. The 12 in the triangulator hold its pipeline stages while a point waits at its output.
-The test input of each gate is the core domain's scan enable, which is the ``scan_en`` pad ORed
-with its retiming register, or the reset of its registers held (``rst_n`` low, and for the
-triangulator also CONTROL.CORE_RESET). Scan enable is low at the launch and capture
-pulses, so each gated register then loads only where its gate's enable is high and holds its
-value otherwise, and scan tests the gate enables. A pattern generator must model the gates for
-this.
+16-bit and wider settings of the shadow set, the working set, the grid access registers and the read
+path. The 12 in the triangulator hold its pipeline stages while a point waits at its output. The
+test input of each gate is the core domain's scan enable, which is the ``scan_en`` pad ORed with its
+retiming register, and for the 77 in the calibration registers also ``rst_n`` low. Scan enable is
+low at the launch and capture pulses, so each gated register then loads only where its gate's enable
+is high and holds its value otherwise, and scan tests the gate enables. A pattern generator must
+model the gates for this.
 
 .. list-table:: Registers behind the clock gates
    :header-rows: 1
@@ -1054,7 +1053,7 @@ this.
      - Test input
      - Gated registers
    * - ``rst_n`` low
-     - high
+     - high in the calibration registers, scan enable in the triangulator
      - take their reset values
    * - Shift, ``scan_en`` high
      - high

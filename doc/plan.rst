@@ -517,13 +517,14 @@ first stage. The TAP and
 the two scan-enable retiming registers are not scanned. ``test_mode`` selects the scan pads and
 bypasses the reset synchronizers so that ``rst_n`` drives the asynchronous resets directly.
 
-The test input of every clock gate is high while the core domain's scan enable is high or the
-core domain is in reset. The gates are therefore open while the chains shift and during reset, and
-follow their own enables at the launch and capture pulses, so scan tests the gate enables. The RTL
-forms the core scan enable for the gates from the ``scan_en`` pad and the core retiming register,
-and the flow builds a separate OR of the same two nets for the scan-enable tree. This holds from
-release 1.2. Release 1.0 takes the test input from ``test_mode``, so every gated register loads at
-every capture pulse.
+The test input of every clock gate is high while the core domain's scan enable is high, and in the
+calibration registers also while the core domain is in reset. The gates are therefore open while the
+chains shift and during reset, the triangulator's through their own enables, since the reset clears
+its valid bits, and follow their own enables at the launch and capture pulses, so scan tests the
+gate enables. The RTL forms the core scan enable for the gates from the ``scan_en`` pad and the core
+retiming register, and the flow builds a separate OR of the same two nets for the scan-enable tree.
+This holds from release 1.2. Release 1.0 takes the test input from ``test_mode``, so every gated
+register loads at every capture pulse.
 
 Scan enable
 -----------

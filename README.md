@@ -164,9 +164,6 @@ as one command on release 1.2's build (see Status). Known weaknesses:
   among them registers without reset qualified by a valid bit or pointer, clock gate latches,
   the SRAM wrappers at a core reset, `A_BIST_EN`, and the TAP capturing BIST results in the
   `jtag_tck` cycle where `rst_n` falls.
-- The counters count an event that falls in the cycle of their clearing write, while the
-  interface specification says the clear wins and the event is lost (found by reading the RTL;
-  not mended). No bench run puts an event and a clearing write in one cycle.
 - `test=link_reset_points` bounds the points lost at a link reset by 18, the host FIFO's 16, one
   in the transmitter and one partly sent; the interface specification gives no such figure.
 - The synthesis ties every flop without a reset to its own tie cell.
